@@ -1,0 +1,275 @@
+Wehrlite-PE interface
+=====================
+
+This document gives what is seen at the strip's ports and registers. The
+instruction set, pipeline and readiness rules are in doc/plan.rst. Every
+number that a test needs is here or there, once.
+
+Strip ports
+-----------
+
+All budgets are against the clock named, counted from the mean clock arrival
+at the registers. Every port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded
+with 5 fF. In shift mode every port has half the 10 ns shift period.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+===========  ===  =====================================================
+Port         Dir  Function
+===========  ===  =====================================================
+``clk``      in   core clock, 800 MHz, enters at the middle of the north edge
+``rst_n``    in   core reset, asynchronous input, low for at least 8 ``clk`` cycles
+``hclk``     in   AHB clock, 400 MHz, west end
+``hresetn``  in   AHB reset, asynchronous input, low for at least 4 ``hclk`` cycles
+===========  ===  =====================================================
+
+Memory streams (north edge, west end, 450 ps against ``clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================  ===  ===============================================
+Port                       Dir  Function
+=========================  ===  ===============================================
+``mem_rx0_valid``          in   token offered to lane A (PE0 ``in0``)
+``mem_rx0_data[65:0]``     in   tag in bits 65:64, data in 63:0
+``mem_rx0_ready``          out  token taken when valid and ready are high
+``mem_rx1_*``              --   the same for lane C (PE0 ``in2``)
+``mem_tx0_valid``          out  token from lane B (PE0 ``out0``)
+``mem_tx0_data[65:0]``     out  tag and data
+``mem_tx0_ready``          in   token taken when valid and ready are high
+``mem_tx1_*``              --   the same for lane D (PE0 ``out2``)
+=========================  ===  ===============================================
+
+``valid`` may not depend on ``ready``. A sender that raises ``valid`` need not
+hold it, since every cycle with both high is one transfer. While the core is
+in reset both ``mem_rx*_ready`` and ``mem_tx*_valid`` are low.
+
+South links (500 ps) and east links (625 ps) against ``clk``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each link has the same five signals. ``south_rxK`` and ``south_txK`` sit
+under gap 2K, and ``east_rx0``, ``east_tx0`` (lanes B and A) and ``east_rx1``,
+``east_tx1`` (lanes D and C) at the east end.
+
+===========================  ===  =================================================
+Port                         Dir  Function
+===========================  ===  =================================================
+``*_txK_valid``              out  a token is sent in this cycle (registered)
+``*_txK_data[65:0]``         out  the token (registered)
+``*_txK_credit``             in   one credit returned in this cycle; registered on entry
+``*_txK_up``                 in   the far receiver is out of reset; registered on entry
+``*_txK_sender_up``          out  this strip's core is out of reset (registered)
+``*_rxK_valid``              in   a token arrives; taken into the PE's input queue without a stage
+``*_rxK_data[65:0]``         in   the token
+``*_rxK_credit``             out  one credit returned, straight from the PE's flop
+``*_rxK_up``                 out  this strip's core is out of reset (registered)
+``*_rxK_sender_up``          in   the far sender is out of reset; registered on entry
+===========================  ===  =================================================
+
+A sender sends only with a credit and only while ``_up`` is high, and holds
+its credit counter at zero while ``_up`` is low. A receiver returns credits
+only while ``_sender_up`` is high, one for each free entry of its two-entry
+queue, at most one a cycle. After a reset of either end the receiver returns
+two credits, or one for each free entry, once both up bits are high.
+
+AHB-Lite slave (north edge, 1.0 ns against ``hclk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=======================  ===  ====================================================
+Port                     Dir  Function
+=======================  ===  ====================================================
+``ahb_hsel``             in   slave select
+``ahb_haddr[15:0]``      in   byte address; bits 15:13 select PE0 to PE7
+``ahb_htrans[1:0]``      in   IDLE, BUSY, NONSEQ, SEQ
+``ahb_hwrite``           in   write
+``ahb_hsize[2:0]``       in   must be 2 (32 bits), or the transfer gets ERROR
+``ahb_hburst[2:0]``      in   not used: every beat is handled alone
+``ahb_hprot[3:0]``       in   not used
+``ahb_hwdata[31:0]``     in   write data
+``ahb_hready``           in   previous transfer complete
+``ahb_hreadyout``        out  low for wait states
+``ahb_hresp``            out  OKAY (0) or ERROR (1), ERROR in two cycles
+``ahb_hrdata[31:0]``     out  read data
+=======================  ===  ====================================================
+
+A NONSEQ or SEQ transfer with ``hsel`` and ``hready`` high is taken. IDLE and
+BUSY get a zero-wait OKAY. A transfer with ``hsize`` other than 2 or
+``haddr[1:0]`` other than zero gets ERROR at once. Every other transfer is
+passed to the core side, and the data phase waits until the core side
+answers. While ``hresetn`` is asserted ``hreadyout`` is high and no transfer
+is taken.
+
+JTAG (west end, half a ``tck`` period)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===========  ===  ===========================================================
+Port         Dir  Function
+===========  ===  ===========================================================
+``tck``      in   test clock, 50 MHz
+``tms``      in   mode select, sampled on the rising edge
+``tdi``      in   data in, sampled on the rising edge
+``tdo``      out  data out from a rising-edge flop (see below)
+``trst_n``   in   asynchronous TAP reset, low at power-up
+===========  ===  ===========================================================
+
+``tdo`` changes on the rising edge of ``tck`` that shifts the selected
+register, and carries the register's new bit 0, so that the bit that IEEE
+1149.1 puts on the pin after falling edge k is already on ``tdo`` after rising
+edge k. The chip's TDO pin must retime ``tdo`` on the falling edge of ``tck``
+and drive it only in Shift-IR and Shift-DR, as IEEE 1149.1 requires at the
+pin. With that flop, bit 0 of the captured register is sampled by the host on
+the first rising edge in Shift-DR, as for any 1149.1 device.
+
+Scan (west end)
+~~~~~~~~~~~~~~~
+
+=================  ===  =====================================================
+Port               Dir  Function
+=================  ===  =====================================================
+``scan_en``        in   shift enable; also the test enable of every clock gate
+``test_mode``      in   high in shift and capture
+``scan_in[3:0]``   in   chain inputs
+``scan_out[3:0]``  out  chain outputs
+=================  ===  =====================================================
+
+TAP instructions
+----------------
+
+The instruction register has 4 bits and captures ``0101``. IDCODE is loaded
+at reset. Codes not listed select BYPASS.
+
+======  ================  ======  ==========================================
+Code    Instruction       Length  Data register
+======  ================  ======  ==========================================
+0001    IDCODE            32      ``0x10008001``
+1111    BYPASS            1       captures 0
+1000    MBIST_CTRL        1       bit 0: MBIST request, taken at Update-DR; captures the request
+1001    MBIST_STATUS      35      captured at Capture-DR, read only
+======  ================  ======  ==========================================
+
+MBIST_STATUS bits:
+
+=======  ============================================================
+Bits     Meaning
+=======  ============================================================
+0        busy: the test is running
+1        done: the last test has finished (cleared when a test starts)
+2        refused: the last request came while a PE was running
+34:3     fail flags, PE k macro m at bit 3 + 4k + m
+=======  ============================================================
+
+Macro m: 0 is scratchpad bank 0 (west), 1 is scratchpad bank 1 (east), 2 is
+field SRAM 0 (lane 0) and 3 is field SRAM 1 (lane 1). A flag is set when any
+read of that macro gave a wrong bit, and is valid once done is set.
+
+To run MBIST: halt every PE (CTRL.run clear), shift MBIST_CTRL with 1, then
+poll MBIST_STATUS until done is set. A new test needs the request to go back
+to 0 and then to 1, and a core reset clears the arm bit, so a request that was
+left high does not start a test after the reset.
+
+Register map
+------------
+
+Each PE has an 8 KB window at ``0x2000 * k``. Offsets within the window:
+
+===============  ========  ===  ===================================================
+Offset           Name      Acc  Contents
+===============  ========  ===  ===================================================
+0x0000-0x0FFF    SPAD      RW   scratchpad word ``offset[11:3]``; ``offset[2]`` 0 is bits 31:0, 1 is bits 63:32
+0x1000-0x11FF    FIELD     RW   field word ``offset[3]`` of instruction ``offset[8:4]``; ``offset[2]`` 0 is bits 31:0, 1 is bits 45:32 in data bits 13:0
+0x1400-0x15FF    GUARD     RW   guard of instruction ``offset[8:4]``, word ``offset[3:2]`` (table below)
+0x1800           CTRL      RW   bit 0 run, bit 1 count, bit 2 clear counters (reads 0)
+0x1804           STATUS    RO   bit 0 halted (run clear and no instruction in D, X1 or X2)
+0x1808           CYCLES    RO   cycles with CTRL.count set
+0x180C           ISSUED    RO   instructions issued with CTRL.count set
+0x1810           PRED      RO   bits 7:0: predicates
+0x1C00-0x1C3F    REG       RO   register ``offset[5:3]``; ``offset[2]`` 0 is bits 31:0, 1 is bits 63:32
+===============  ========  ===  ===================================================
+
+Guard words:
+
+====  ====================================================================
+Word  Bits
+====  ====================================================================
+0     7:0 ``pred_care``, 15:8 ``pred_value``, 23:16 ``pred_set``, 31:24 ``pred_clear``
+1     3:0 ``queue_check``, 11:4 ``queue_tag`` (queue q in bits 5+2q:4+2q), 15:12 ``deq_mask``, 20:16 ``src0``, 25:21 ``src1``, 30:26 ``dst``, 31 ``late``
+2     0 ``valid``; bits 31:1 read as zero and are ignored on write
+====  ====================================================================
+
+Unused bits of FIELD high beats read as zero and are ignored on write. Every
+register resets to zero. The ERROR cases of a PE access, in order of
+precedence:
+
+1. the core is in reset, or MBIST is running;
+2. an offset outside the table, guard word 3, a guard index at or above
+   ``POOL_DEPTH``, or a write to a read-only register;
+3. SPAD, FIELD or GUARD while the PE is not halted;
+4. a high beat of SPAD or FIELD that does not follow the low beat of the same
+   word.
+
+A transfer that gets ERROR changes nothing.
+
+Write assembly. A write to the low beat of a SPAD or FIELD word is held in the
+PE's write-assembly register with its word address, and is acknowledged with
+OKAY. A write to the high beat of the same word then writes the whole word to
+the macro and empties the register. Reads and other writes in between leave
+the register as it is. A new low beat replaces the one held. The core reset
+empties it.
+
+Where requests meet
+-------------------
+
+===============================================  ======================================================
+Case                                             Outcome
+===============================================  ======================================================
+AHB access to SPAD, FIELD or GUARD of a running PE   ERROR; the PE's pipeline is not disturbed
+AHB write to CTRL of a running PE                takes effect at once; clearing run halts issue from the next cycle, and the instructions in flight finish
+AHB read of CYCLES or ISSUED while counting      the value in some cycle of the access; stop counting first to read a pair
+AHB access while MBIST runs                      ERROR, for every PE register
+MBIST request while a PE runs                    refused: status bit 2 set, no test
+MBIST request while an AHB access is on the core side  the test starts after that access is answered
+AHB access during a core reset                   ERROR
+Core reset while an access waits                 ERROR for that access
+AHB reset while an access is on the core side    the core side finishes it and drops the answer; the first new access waits until then
+TAP reset while MBIST runs                       the test runs on; status is read again after the reset
+Two instructions dequeue one queue back to back  the second takes the next entry (the effective head); each token is dequeued once
+A token arrives while an instruction dequeues    both take effect; the new token is seen by T in the next cycle
+An instruction writes an output queue that sends in the same cycle   both take effect; occupancy counts the token until the next cycle
+T predicate update and datapath predicate write  cannot meet on one bit: readiness waits for the datapath write
+===============================================  ======================================================
+
+Internal ports of a PE
+----------------------
+
+These are the hardened partition's ports. The top connects them as
+doc/plan.rst, section Queues and links, gives.
+
+===============================  ===  ===============================================
+Port                             Dir  Function
+===============================  ===  ===============================================
+``clk``                          in   core clock
+``rst_n``                        in   pipelined synchronous core reset, active low
+``inN_valid``, ``inN_data``      in   token into input queue N
+``inN_credit``                   out  credit for input queue N, from a flop
+``inN_up``                       in   the sender of queue N is up
+``outN_valid``, ``outN_data``    out  token from output queue N, from flops
+``outN_credit``                  in   credit for output queue N
+``outN_up``                      in   the receiver of queue N is up
+``cfg_req``                      in   one-cycle request from the top
+``cfg_write``                    in   write
+``cfg_addr[10:0]``               in   word offset (byte offset bits 12:2)
+``cfg_wdata[31:0]``              in   write data
+``cfg_ack``                      out  one-cycle answer, a few cycles after the request
+``cfg_error``                    out  with ``cfg_ack``: ERROR
+``cfg_rdata[31:0]``              out  with ``cfg_ack``: read data, zero otherwise
+``cfg_halted``                   out  STATUS bit 0
+``mbist_en``                     in   collars own the macros
+``mbist_write``                  in   write the background at ``mbist_addr``, else read it
+``mbist_addr[7:0]``              in   address; 32-word macros act only below 32
+``mbist_data``                   in   background bit for a write, expected bit for a read
+``mbist_check``                  in   compare this read
+``mbist_clear``                  in   clear the fail flags
+``mbist_fail[3:0]``              out  sticky fail flags, macro m in bit m
+``scan_en``, ``test_mode``       in   test controls
+``scan_in[7:0]``, ``scan_out[7:0]``  --  chain ends
+===============================  ===  ===============================================
