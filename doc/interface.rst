@@ -21,7 +21,7 @@ Port         Dir  Function
 ``clk``      in   core clock, 800 MHz, enters at the middle of the north edge
 ``rst_n``    in   core reset, asynchronous input, low for at least 8 ``clk`` cycles
 ``hclk``     in   AHB clock, 400 MHz, west end
-``hresetn``  in   AHB reset, asynchronous input, low for at least 4 ``hclk`` cycles
+``hresetn``  in   AHB reset, asynchronous input, low for at least 5 ``hclk`` cycles
 ===========  ===  =====================================================
 
 Memory streams (north edge, west end, 450 ps against ``clk``)
@@ -202,12 +202,14 @@ precedence:
 
 1. the core is in reset, or MBIST is running;
 2. an offset outside the table, guard word 3, a guard index at or above
-   ``POOL_DEPTH``, or a write to a read-only register;
+   ``POOL_DEPTH``, or a write to a read-only register (FIELD words exist for
+   all 32 indices, whatever ``POOL_DEPTH`` is);
 3. SPAD, FIELD or GUARD while the PE is not halted;
 4. a high beat of SPAD or FIELD that does not follow the low beat of the same
    word.
 
-A transfer that gets ERROR changes nothing.
+A transfer that gets ERROR changes nothing, except that an access whose
+core side is reset just after it took effect can still get ERROR.
 
 Write assembly. A write to the low beat of a SPAD or FIELD word is held in the
 PE's write-assembly register with its word address, and is acknowledged with
@@ -229,7 +231,7 @@ AHB access while MBIST runs                      ERROR, for every PE register
 MBIST request while a PE runs                    refused: status bit 2 set, no test
 MBIST request while an AHB access is on the core side  the test starts after that access is answered
 AHB access during a core reset                   ERROR
-Core reset while an access waits                 ERROR for that access
+Core reset while an access waits                 ERROR for that access, which may have taken effect if the core side finished it just before the reset
 AHB reset while an access is on the core side    the core side finishes it and drops the answer; the first new access waits until then
 TAP reset while MBIST runs                       the test runs on; status is read again after the reset
 Two instructions dequeue one queue back to back  the second takes the next entry (the effective head); each token is dequeued once

@@ -152,7 +152,9 @@ When lane 0's opcode is ``ld`` or ``st`` the instruction is a memory
 instruction and lane 1's opcode is ignored. The word address is bits 8:0 of
 ``a0 + imm0``, lane 0 of ``src0`` plus lane 0's immediate. ``ld`` writes the
 64-bit word to the destination. ``st`` writes the 64-bit ``src1`` to the word
-and has no destination (a ``st`` with a destination writes nothing there).
+and should have no destination. A ``st`` with a destination writes nothing
+there, but T cannot see the opcode, so its destination still counts as a
+pending predicate or an output-queue entry while it is in flight.
 
 ``late`` must be set on every instruction with a multiply in either lane and
 on every ``ld``. With ``late`` clear on such an instruction, the next
@@ -302,6 +304,15 @@ returns one credit for each free entry. A reset of the receiver empties its
 queue and drops ``_up``, so the sender holds its counter at zero, and the
 receiver then returns two credits.
 
+This holds only if the core reset lasts at least four ``clk`` cycles at the
+link flops of both strips. A shorter reset leaves a credit or a token in
+flight that the other end counts again, and the queue overflows by one. The
+eight-cycle rule on ``rst_n`` gives at least seven. A reset loses the tokens in
+flight, and a receiver reset also loses the tokens in its queue. The far end
+sees a gap in the stream, never a duplicate or a token out of order. Both
+link protocols (the credit link with its up bits and the AHB bridge with its
+handshakes) are model-checked in Murphi (``make model``, model/murphi/).
+
 Rate. The credit loop takes 5 + w cycles, where w is the wait from a token
 being visible to the issue of the instruction that dequeues it: the token
 leaves the sender in cycle 1, triggers in cycle 3 + w, its credit leaves in D
@@ -361,11 +372,17 @@ PEs, so the input must be held low for at least eight ``clk`` cycles.
 ``hresetn`` (fabric). It enters the ``hclk`` domain through a two-flop
 synchronizer and resets the AHB side of the bridge alone. While it is asserted
 the slave drives ``hreadyout`` high and ``hresp`` OKAY and takes no transfer.
-An access that was in flight on the core side is finished there, its answer
-is dropped, and the first access after the reset is held in wait states until
-the core side reports that it is idle. The bridge tells the core side of the
-reset by a request that the core side acknowledges only once it has finished
-and dropped the old access.
+An access that was in flight on the core side is finished there and its
+answer is dropped. After its reset the AHB side holds the first access in wait
+states until a link handshake with the core side is done. The core side
+acknowledges that handshake only once it is idle and sees the request low, so
+no old answer can reach a new access. The AHB side does the same when it sees
+the core side go down: a transfer in wait states gets ERROR at once, and the
+next one waits for a new handshake. After its own reset the core side serves
+no request until it has acknowledged a link handshake. The synchronized
+``hresetn`` must last at least four ``hclk`` cycles and the core reset at
+least six ``clk`` cycles at the bridge, so ``hresetn`` must be held low for at
+least five ``hclk`` cycles.
 
 ``trst_n`` (TAP). It resets the TAP state machine, the instruction register
 and the MBIST request asynchronously, with ``tck`` stopped, through a

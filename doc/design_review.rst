@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by readers
+who had no part in it, and a second time later by reading the plan alone.
+Every finding below came with a failing case. The table keeps the case, its
+severity, the fix now in doc/plan.rst and doc/interface.rst, and the test or
+run that covers it. Bench runs are named by their plusargs (``test=hazards``
+is the run of ``tb/strip_tb.v`` with ``+test=hazards``). The status of each
+test as of a given commit is in the README.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - O1
+     - A writes ``p7`` from the datapath in X2 while B, issued a cycle later and reading only ``p0`` to ``p3``, forces ``p7`` low in T. A's late write leaves ``p7`` at 1 against program order.
+     - serious
+     - An instruction is not ready while any predicate bit that it reads, forces or writes has a datapath write in flight.
+     - ``test=hazards``, directed case against the model
+   * - O2
+     - The opcode sits in the field SRAM, so T cannot tell a multiply or load from an ALU result, and either the SRAM read joins the T loop or every dependent pair loses a cycle.
+     - moderate
+     - A ``late`` bit in each guard, carried down the pipeline. Only a late producer holds back the instruction issued right after it.
+     - ``test=hazards``, dependent ALU, multiply and load pairs with the issue counter checked
+   * - O3
+     - A 32-bit write to half a scratchpad word destroys the other half, a 46-bit field needs two beats, and a running PE reads its field SRAMs every cycle.
+     - moderate
+     - Write-assembly register that commits on the high beat, ERROR for narrower transfers and for pool and scratchpad access in a running PE.
+     - ``test=ahb``, partial, out-of-order and running-PE accesses
+   * - O4
+     - With the credit registered at the PE boundary, or three instructions a token, the credit loop takes seven cycles and a PE issues 6 in 7.
+     - moderate
+     - The credit leaves from the dequeue in D and enters the sender's counter directly. The loop is 5 + w cycles and the workload spends four instructions on each token.
+     - ``test=workload``, ``FIGURE issue_rate``
+   * - O5
+     - Cycle and issue counters read by separate AHB transfers are sampled at different points, so the rate reads below 1.0.
+     - minor
+     - Both counters start and stop on one control bit and are read after the stop.
+     - ``test=workload``
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - A strip reset alone drops the credits that its neighbour waits for, or leaves with full credits while the far queue still holds old tokens.
+     - serious
+     - Counters reset to zero, receivers return one credit for each free entry, and each cross-strip link carries a registered ``_up`` bit that holds the sender at zero credits.
+     - ``test=links``, receiver reset in mid-stream on the south and east links, far strip modelled in the bench
+   * - L2
+     - A synchronous TAP reset needs ``tck`` edges, so with ``tck`` idle at power-up the MBIST enable can come up set and overwrite loaded pools.
+     - serious
+     - ``trst_n`` resets the TAP asynchronously (assert at once, release on ``tck``), and MBIST starts only on a core-domain arm bit that ``rst_n`` clears.
+     - ``test=resets`` (TAP reset with ``tck`` stopped) and the four-state simulation after reset
+   * - L3
+     - An AHB access or MBIST run during the workload hangs AHB or corrupts instructions, and MBIST in a running PE fires March words as instructions.
+     - serious
+     - As O3. MBIST starts only with all PEs halted, and AHB gets ERROR while it runs. The pools are reloaded afterwards.
+     - ``test=mbist`` (request refused while a PE runs, AHB ERROR during the test)
+   * - L4
+     - With clock groups in shift, chain steps between domains through lockup latches go untimed, and a tester phase of 5.5 ns between clocks loses a bit.
+     - moderate
+     - One 10 ns waveform for all three clocks in shift, no groups, and the integration notes say that the clocks are pulsed in phase.
+     - ``signoff`` timing in shift mode, and the shift simulation through every chain
+   * - L5
+     - With TDO on the falling edge and half a ``tck`` period for the outside, the strip has no time left.
+     - moderate
+     - ``tdo`` leaves from a rising-edge flop, and the chip's TDO pin retimes it to the falling edge.
+     - ``signoff`` timing of ``tdo`` in every mode
+   * - L6
+     - The kit's fakeram models OR new data into the old word, so March C- fails and reloads give wrong data in simulation.
+     - moderate
+     - Our own plain-overwrite model of each macro, named in every ``[[macro]]``.
+     - ``test=mbist`` on RTL and on the final netlists
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - B1
+     - A plain 32-entry trigger stage is near 58 FO4 at SS, which closes only in SLVT and would take most of the 28% cap.
+     - serious
+     - Early per-guard terms, a one-hot two-level pick and an AND-OR select. ``POOL_DEPTH`` set from the first cell count, with the T-loop slack and SLVT share recorded.
+     - Placed PE timing at SS with scan, gates, OCV and uncertainty (runs/), and the SLVT count
+   * - B2
+     - Four top chains beside four PE zigzags give eight strip chains whose lengths differ by 10:1.
+     - serious
+     - Four strip chains, each a PE zigzag plus a quarter of the top's flops.
+     - Chain balance script and the shift simulation on the final netlists
+   * - B3
+     - The plan called 48,000 and 30,000 cells the ceiling, while sign-off allows 1.5 times the ``cells`` setting.
+     - moderate
+     - ``cells`` is twice the estimate, and the estimate is tracked on placed cells by our own count.
+     - Cell count at first synthesis, in runs/
+   * - B4
+     - A 30 um west block is wider than any channel that the outline allows, and the plan's parts did not add up.
+     - moderate
+     - A 12 um west column and a strip of about 666 x 140 um.
+     - The floorplan check in CI, which checks every channel and column
+   * - B5
+     - An unrotated scratchpad macro in the south-west corner faces its pins to the west boundary, where the queues and 272 link pins are.
+     - minor
+     - West macro MY and east macro R0, pins facing the load/store unit.
+     - The floorplan check in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - M (``p1p0 = 00``) multiplies into ``r2`` and sets ``p0``. H (higher priority, ``p1p0 = 01``) adds ``r2`` and L (``p0 = 1``) clears ``r2``. H waits for the product, so a scheduler that picks among ready instructions lets L overtake, and H adds 0. A pending predicate write overtakes in the same way.
+     - serious
+     - The guards alone pick the winner. If the winner has a register hazard or a pending predicate, nothing issues.
+     - ``test=hazards``, this exact case against the model
+   * - S2
+     - Strip A sends to strip B, whose queue is empty, so A holds both credits. A alone is reset and its counter goes to zero, while B never returns a credit again, and the link hangs.
+     - serious
+     - A second registered bit, ``_sender_up``, from sender to receiver. While it is low the receiver returns no credits, and when it rises the receiver returns one for each free entry.
+     - ``test=links``, sender reset in mid-stream on a south and an east link
+   * - S3
+     - An AHB reset alone drops a request that the core side is still serving. The next request rises before the old answer returns and takes the old PE's data with OKAY.
+     - serious
+     - After its reset the AHB side holds new transfers until the core side has finished and dropped the old access, through a reset handshake.
+     - ``test=resets``, AHB reset while a read of PE7 waits, then an immediate read of PE0
+   * - S4
+     - The ``tdo`` flop takes bit 0 only one edge after Capture-DR, so with the chip's falling-edge retiming every JTAG read is one bit late and BYPASS looks two bits long.
+     - moderate
+     - The ``tdo`` flop takes the next value of the selected register's bit 0, so both change on the same edge.
+     - ``test=mbist``, IDCODE and BYPASS through a model of the chip's falling-edge flop
