@@ -1,0 +1,141 @@
+// Core side of the AHB bridge
+//
+// A request from the AHB side is seen through a synchronizer, its held address
+// and data are taken into the configuration bus flops, and the PE's answer is
+// held with the acknowledge until the request falls (four-phase handshake). A
+// request that is already high when the core leaves reset, or that comes while
+// the MBIST controller holds the bus, is answered with ERROR at once. The link
+// handshake tells the AHB side after its own reset that no old access is left
+// here. The MBIST controller claims the bus here and gets it between accesses.
+module config_bridge (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire        request,
+    input  wire [13:0] request_addr,
+    input  wire        request_write,
+    input  wire [31:0] request_wdata,
+    output wire        acknowledge,
+    output wire        answer_error,
+    output wire [31:0] answer_rdata,
+    input  wire        link_request,
+    output wire        link_acknowledge,
+    output wire        core_up,
+
+    output wire        cfg_req,
+    output wire [2:0]  cfg_sel,
+    output wire        cfg_write,
+    output wire [10:0] cfg_addr,
+    output wire [31:0] cfg_wdata,
+    input  wire        cfg_ack,
+    input  wire        cfg_error,
+    input  wire [31:0] cfg_rdata,
+
+    input  wire        mbist_claim,
+    output wire        mbist_grant
+);
+
+    // synchronizers from hclk
+    wire request_sync;
+    wire link_request_sync;
+
+    sync_2ff u_request_sync (
+        .clk(clk),
+        .d(request),
+        .q(request_sync)
+    );
+
+    sync_2ff u_link_request_sync (
+        .clk(clk),
+        .d(link_request),
+        .q(link_request_sync)
+    );
+
+    // access control
+    reg ack_q;
+    reg waiting;
+    reg seen_low;
+    reg grant_q;
+    reg link_ack_q;
+    reg up_q;
+    reg req_q;
+
+    wire fresh;
+    wire reject;
+    wire issue;
+    wire finish;
+
+    assign fresh = request_sync & ~ack_q & ~waiting;
+    assign reject = fresh & (~seen_low | grant_q);
+    assign issue = fresh & seen_low & ~grant_q;
+    assign finish = waiting & cfg_ack;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            ack_q <= 1'b0;
+            waiting <= 1'b0;
+            seen_low <= 1'b0;
+            grant_q <= 1'b0;
+            link_ack_q <= 1'b0;
+            up_q <= 1'b0;
+            req_q <= 1'b0;
+        end else begin
+            if (reject | finish)
+                ack_q <= 1'b1;
+            else if (~request_sync)
+                ack_q <= 1'b0;
+            if (issue)
+                waiting <= 1'b1;
+            else if (cfg_ack)
+                waiting <= 1'b0;
+            seen_low <= seen_low | ~request_sync;
+            grant_q <= mbist_claim & (grant_q | (~waiting & ~issue));
+            link_ack_q <= link_request_sync & (link_ack_q | (~waiting & ~ack_q & ~request_sync));
+            up_q <= 1'b1;
+            req_q <= issue;
+        end
+    end
+
+    // The AHB side holds address and data while its request is high, so they are taken here without a synchronizer.
+    reg [2:0]  sel_q;
+    reg        write_q;
+    reg [10:0] addr_q;
+    reg [31:0] wdata_q;
+
+    always @(posedge clk) begin
+        if (issue) begin
+            sel_q <= request_addr[13:11];
+            addr_q <= request_addr[10:0];
+            write_q <= request_write;
+            wdata_q <= request_wdata;
+        end
+    end
+
+    // answer held for the AHB side
+    reg        error_q;
+    reg [31:0] rdata_q;
+
+    always @(posedge clk) begin
+        if (reject) begin
+            error_q <= 1'b1;
+            rdata_q <= 32'd0;
+        end else if (finish) begin
+            error_q <= cfg_error;
+            rdata_q <= cfg_rdata;
+        end
+    end
+
+    assign acknowledge = ack_q;
+    assign answer_error = error_q;
+    assign answer_rdata = rdata_q;
+    assign link_acknowledge = link_ack_q;
+    assign core_up = up_q;
+    assign mbist_grant = grant_q;
+
+    assign cfg_req = req_q;
+    assign cfg_sel = sel_q;
+    assign cfg_write = write_q;
+    assign cfg_addr = addr_q;
+    assign cfg_wdata = wdata_q;
+
+endmodule

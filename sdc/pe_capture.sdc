@@ -1,0 +1,3 @@
+# PE, capture mode
+set sdc_mode capture
+source [file join [file dirname [info script]] pe.sdc]

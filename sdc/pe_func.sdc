@@ -1,0 +1,3 @@
+# PE, func mode
+set sdc_mode func
+source [file join [file dirname [info script]] pe.sdc]

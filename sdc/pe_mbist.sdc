@@ -1,0 +1,3 @@
+# PE, mbist mode
+set sdc_mode mbist
+source [file join [file dirname [info script]] pe.sdc]

@@ -1,0 +1,3 @@
+# PE, shift mode
+set sdc_mode shift
+source [file join [file dirname [info script]] pe.sdc]

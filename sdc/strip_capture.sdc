@@ -1,0 +1,3 @@
+# Strip, capture mode
+set sdc_mode capture
+source [file join [file dirname [info script]] strip.sdc]

@@ -1,0 +1,3 @@
+# Strip, shift mode
+set sdc_mode shift
+source [file join [file dirname [info script]] strip.sdc]

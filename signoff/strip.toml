@@ -1,0 +1,137 @@
+include = "signoff/strip.limits.toml"
+design = "designs/strip.json"
+
+[files]
+synth = "build/strip/1_synth.v"
+odb = "build/strip/final.odb"
+gds = "build/strip/final.gds"
+
+# Modes, main one first
+[[mode]]
+name = "func"
+sdc = ["sdc/strip_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/strip_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["sdc/strip_capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["sdc/strip_mbist.sdc"]
+
+# SRAM macros inside the PE, with our own plain-overwrite models
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["tb/models/fakeram_32x46.v"]
+
+# PE partition, placed as u_pe0 to u_pe7
+[[macro]]
+name = "pe"
+lef = "build/pe/pe.lef"
+gds = "build/pe/final.gds"
+lib = { slow = "build/pe/pe_slow.lib", typical = "build/pe/pe_typical.lib", fast = "build/pe/pe_fast.lib" }
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func", "capture", "mbist"]
+reason = "outside reset pins, each into its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+modes = ["func", "mbist"]
+reason = "outside TAP reset pin, into an assert-now, release-on-tck synchronizer; test_mode blocks it in capture and shift"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "scan_en is free in shift, so the synchronizer stages are also chain links, and the tester holds both resets inactive"
+
+# Clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_ahb*"]
+to = ["*u_bridge*u_request_sync*", "*u_bridge*u_link_request_sync*"]
+reason = "AHB request and link request, each into a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_ahb*hold_*"]
+reason = "address, write bit and write data, held from before the request rises until the acknowledge is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_bridge*"]
+to = ["*u_ahb*u_ack_sync*", "*u_ahb*u_link_ack_sync*"]
+reason = "acknowledge and link acknowledge, each into a two-flop synchronizer on hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*"]
+to = ["*u_ahb*u_core_up_sync*"]
+reason = "core-up flag into a two-flop synchronizer on hclk; synthesis may merge its flop with the equal up flops of the edge links, so the source goes by any name"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_bridge*error_q*", "*u_bridge*rdata_q*"]
+reason = "answer held with the acknowledge until the request falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_tap*request_q*"]
+reason = "MBIST request from the TAP into a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_mbist*busy_q*", "*u_mbist*done_q*", "*u_mbist*refused_q*", "*u_mbist*fail_q*"]
+reason = "MBIST status, each bit into its own two-flop synchronizer on tck; the fail flags stay still once done is set"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and lockup latches are added after the floorplan and the chains are stitched by placement, so the RTL ties the chain outputs low"
+
+# Allowed structures
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "DLLx1 lockup latches where a chain crosses a clock domain or a partition boundary"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the AHB-Lite slave handles every beat alone, ignores protection, and treats IDLE like BUSY and NONSEQ like SEQ, so these bus inputs are read by nothing"
+
+# Power from the bumps, 50 um pitch, VDD and VSS in alternate columns on their own M9 straps, three points under each pad
+[power]
+mode = "func"
+sources.VDD = [
+    ["M9", 25.0, 14.0], ["M9", 25.0, 20.0], ["M9", 25.0, 26.0], ["M9", 25.0, 64.0], ["M9", 25.0, 70.0], ["M9", 25.0, 76.0], ["M9", 25.0, 114.0], ["M9", 25.0, 120.0], ["M9", 25.0, 126.0],
+    ["M9", 125.0, 14.0], ["M9", 125.0, 20.0], ["M9", 125.0, 26.0], ["M9", 125.0, 64.0], ["M9", 125.0, 70.0], ["M9", 125.0, 76.0], ["M9", 125.0, 114.0], ["M9", 125.0, 120.0], ["M9", 125.0, 126.0],
+    ["M9", 225.0, 14.0], ["M9", 225.0, 20.0], ["M9", 225.0, 26.0], ["M9", 225.0, 64.0], ["M9", 225.0, 70.0], ["M9", 225.0, 76.0], ["M9", 225.0, 114.0], ["M9", 225.0, 120.0], ["M9", 225.0, 126.0],
+    ["M9", 325.0, 14.0], ["M9", 325.0, 20.0], ["M9", 325.0, 26.0], ["M9", 325.0, 64.0], ["M9", 325.0, 70.0], ["M9", 325.0, 76.0], ["M9", 325.0, 114.0], ["M9", 325.0, 120.0], ["M9", 325.0, 126.0],
+    ["M9", 425.0, 14.0], ["M9", 425.0, 20.0], ["M9", 425.0, 26.0], ["M9", 425.0, 64.0], ["M9", 425.0, 70.0], ["M9", 425.0, 76.0], ["M9", 425.0, 114.0], ["M9", 425.0, 120.0], ["M9", 425.0, 126.0],
+    ["M9", 525.0, 14.0], ["M9", 525.0, 20.0], ["M9", 525.0, 26.0], ["M9", 525.0, 64.0], ["M9", 525.0, 70.0], ["M9", 525.0, 76.0], ["M9", 525.0, 114.0], ["M9", 525.0, 120.0], ["M9", 525.0, 126.0],
+    ["M9", 625.0, 14.0], ["M9", 625.0, 20.0], ["M9", 625.0, 26.0], ["M9", 625.0, 64.0], ["M9", 625.0, 70.0], ["M9", 625.0, 76.0], ["M9", 625.0, 114.0], ["M9", 625.0, 120.0], ["M9", 625.0, 126.0],
+]
+sources.VSS = [
+    ["M9", 75.0, 14.0], ["M9", 75.0, 20.0], ["M9", 75.0, 26.0], ["M9", 75.0, 64.0], ["M9", 75.0, 70.0], ["M9", 75.0, 76.0], ["M9", 75.0, 114.0], ["M9", 75.0, 120.0], ["M9", 75.0, 126.0],
+    ["M9", 175.0, 14.0], ["M9", 175.0, 20.0], ["M9", 175.0, 26.0], ["M9", 175.0, 64.0], ["M9", 175.0, 70.0], ["M9", 175.0, 76.0], ["M9", 175.0, 114.0], ["M9", 175.0, 120.0], ["M9", 175.0, 126.0],
+    ["M9", 275.0, 14.0], ["M9", 275.0, 20.0], ["M9", 275.0, 26.0], ["M9", 275.0, 64.0], ["M9", 275.0, 70.0], ["M9", 275.0, 76.0], ["M9", 275.0, 114.0], ["M9", 275.0, 120.0], ["M9", 275.0, 126.0],
+    ["M9", 375.0, 14.0], ["M9", 375.0, 20.0], ["M9", 375.0, 26.0], ["M9", 375.0, 64.0], ["M9", 375.0, 70.0], ["M9", 375.0, 76.0], ["M9", 375.0, 114.0], ["M9", 375.0, 120.0], ["M9", 375.0, 126.0],
+    ["M9", 475.0, 14.0], ["M9", 475.0, 20.0], ["M9", 475.0, 26.0], ["M9", 475.0, 64.0], ["M9", 475.0, 70.0], ["M9", 475.0, 76.0], ["M9", 475.0, 114.0], ["M9", 475.0, 120.0], ["M9", 475.0, 126.0],
+    ["M9", 575.0, 14.0], ["M9", 575.0, 20.0], ["M9", 575.0, 26.0], ["M9", 575.0, 64.0], ["M9", 575.0, 70.0], ["M9", 575.0, 76.0], ["M9", 575.0, 114.0], ["M9", 575.0, 120.0], ["M9", 575.0, 126.0],
+]
