@@ -223,6 +223,11 @@ lower-priority candidate could. The guards alone pick the winner, so a
 lower-priority instruction never overtakes one whose guard is true or whose
 guard waits for a predicate in flight. Predicate writes therefore land in
 program order, and a datapath write and a T update never meet on one bit.
+Note that an instruction with a predicate destination touches that bit, so
+it cannot issue again until its own write has landed three cycles later. If
+its guard stays true meanwhile it wins the pick and holds back every
+lower-priority instruction, so a program should clear its guard in the
+predicate update.
 
 When the winner issues, its ``pred_set`` and ``pred_clear`` take effect at the
 end of T, its dequeues at the end of D and its result at the end of X2.

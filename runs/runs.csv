@@ -1,0 +1,5 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,notes
+pe_place_1,pe,place,3.1,0,-8.5,,,4746.5,31187,84 x 146 um; every module kept; 857 slew violations on a tie net in the multipliers
+pe_place_2,pe,place,-0.4,-0.4,10.0,,,4572.7,30499,84 x 146 um; keep size 400 and port buffers; utilization 52.0%
+pe_place_3,pe,place,-0.4,-1.1,8.6,0,,4572.0,30512,83 x 142 um; utilization 54.2%; global route check only
+pe_place_4,pe,place,-0.3,-0.3,8.5,0,,4478.7,30303,83 x 142 um with clk in the middle of the north edge; utilization 53.3%; SLVT 17.7%
