@@ -34,9 +34,22 @@
   "bench": {
     "top": "strip_tb",
     "inc": [],
-    "data": [],
-    "seconds": 40,
-    "plusargs": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=mbist",
+      "+test=links",
+      "+test=hazards",
+      "+test=ahb",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4"
+    ],
     "files": [
       "rtl/ahb_slave.v",
       "rtl/config_bridge.v",
@@ -59,7 +72,8 @@
       "rtl/west_column.v",
       "tb/strip_tb.v"
     ],
-    "instance": "dut.u_pe0"
+    "instance": "dut.u_pe0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/wehrlite.py",

@@ -75,12 +75,26 @@
   "bench": {
     "top": "strip_tb",
     "inc": [],
-    "data": [],
-    "seconds": 40,
-    "plusargs": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=mbist",
+      "+test=links",
+      "+test=hazards",
+      "+test=ahb",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4"
+    ],
     "files": [
       "tb/strip_tb.v"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/wehrlite.py",

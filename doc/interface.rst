@@ -97,7 +97,9 @@ BUSY get a zero-wait OKAY. A transfer with ``hsize`` other than 2 or
 ``haddr[1:0]`` other than zero gets ERROR at once. Every other transfer is
 passed to the core side, and the data phase waits until the core side
 answers. While ``hresetn`` is asserted ``hreadyout`` is high and no transfer
-is taken.
+is taken. The slave leaves reset on the second rising edge of ``hclk`` after
+``hresetn`` rises and takes transfers from the next edge on. A transfer before
+that is ignored, as during reset.
 
 JTAG (west end, half a ``tck`` period)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -115,7 +117,9 @@ Port         Dir  Function
 ``tdo`` changes on the rising edge of ``tck`` that shifts the selected
 register, and carries the register's new bit 0, so that the bit that IEEE
 1149.1 puts on the pin after falling edge k is already on ``tdo`` after rising
-edge k. The chip's TDO pin must retime ``tdo`` on the falling edge of ``tck``
+edge k. The TAP leaves Test-Logic-Reset no earlier than the third rising edge of
+``tck`` after ``trst_n`` rises, because the reset is released through a
+two-flop synchronizer, so the host keeps ``tms`` high until then. The chip's TDO pin must retime ``tdo`` on the falling edge of ``tck``
 and drive it only in Shift-IR and Shift-DR, as IEEE 1149.1 requires at the
 pin. With that flop, bit 0 of the captured register is sampled by the host on
 the first rising edge in Shift-DR, as for any 1149.1 device.

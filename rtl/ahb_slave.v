@@ -1,12 +1,13 @@
 // AHB-Lite slave on hclk
 //
 // A transfer is checked in its address phase: a wrong size or alignment, or a
-// core in reset, gets the two-cycle ERROR response at once. Any other transfer
-// holds its data phase in wait states while the request goes to the core side
-// with its address and write data held in flops, and completes with the answer
-// that comes back with the acknowledge. After an AHB reset the link handshake
-// must complete before the first request is raised, so that an access left on
-// the core side by the reset has been finished and dropped there.
+// core side that we see down, gets the two-cycle ERROR response at once. Any
+// other transfer holds its data phase in wait states while a four-phase
+// handshake passes it to the core side, with address and write data held in
+// flops, and completes with the answer that comes back with the acknowledge.
+// After our own reset, and whenever the core side goes down, a link handshake
+// must complete before the next request is raised, so that no answer of an
+// older request can reach a new transfer.
 module ahb_slave (
     input  wire        hclk,
     input  wire        hresetn,
@@ -35,7 +36,7 @@ module ahb_slave (
 );
 
     // The synchronized reset releases two hclk edges after hresetn rises, so the first
-    // transfer can be taken on the third edge. A master must keep htrans IDLE until then.
+    // transfer can be taken on the third edge. A transfer before that is ignored.
     wire rst_n;
     wire ack_sync;
     wire link_ack_sync;
@@ -66,59 +67,73 @@ module ahb_slave (
         .q(core_up_sync)
     );
 
-    // link handshake after reset
-    localparam LINK_REQUEST = 2'd0;
-    localparam LINK_RELEASE = 2'd1;
-    localparam LINK_READY = 2'd2;
-
-    reg [1:0] link_state;
-    reg       link_req_q;
-
-    always @(posedge hclk) begin
-        if (!rst_n) begin
-            link_state <= LINK_REQUEST;
-            link_req_q <= 1'b0;
-        end else begin
-            case (link_state)
-                LINK_REQUEST: begin
-                    if (link_req_q & link_ack_sync) begin
-                        link_state <= LINK_RELEASE;
-                        link_req_q <= 1'b0;
-                    end else begin
-                        link_req_q <= 1'b1;
-                    end
-                end
-                LINK_RELEASE: begin
-                    if (~link_ack_sync)
-                        link_state <= LINK_READY;
-                end
-                default: begin
-                end
-            endcase
-        end
-    end
+    // Handshake with the core side, one flop per state but idle. The request
+    // and the link request are state flops, so both leave for clk from a flop.
+    localparam BRIDGE_IDLE = 4'b0000;
+    localparam BRIDGE_REQUEST = 4'b0001;
+    localparam BRIDGE_LINK = 4'b0010;
+    localparam BRIDGE_RELEASE = 4'b0100;
+    localparam BRIDGE_LINK_RELEASE = 4'b1000;
 
     // transfer phases
     localparam PHASE_OPEN = 2'd0;
     localparam PHASE_ERROR = 2'd1;
     localparam PHASE_CORE = 2'd2;
 
+    reg [3:0]  bridge_state;
     reg [1:0]  phase;
     reg        readyout_q;
     reg        resp_q;
     reg [31:0] rdata_q;
-    reg        req_q;
-    reg        raised;
 
     wire take;
     wire misfit;
     wire raise;
     wire answered;
+    wire dropped;
 
     assign take = hsel & hready & ((htrans == 2'b10) | (htrans == 2'b11));
     assign misfit = (hsize != 3'd2) | (haddr[1:0] != 2'd0);
-    assign raise = (phase == PHASE_CORE) & ~raised & (link_state == LINK_READY) & ~ack_sync;
-    assign answered = (phase == PHASE_CORE) & raised & ack_sync;
+    assign raise = (bridge_state == BRIDGE_IDLE) & core_up_sync & (phase == PHASE_CORE);
+    assign answered = (bridge_state == BRIDGE_REQUEST) & core_up_sync & ack_sync;
+    assign dropped = (phase == PHASE_CORE) & ~core_up_sync;
+
+    always @(posedge hclk) begin
+        if (!rst_n) begin
+            bridge_state <= BRIDGE_LINK;
+        end else begin
+            case (bridge_state)
+                BRIDGE_IDLE: begin
+                    if (~core_up_sync)
+                        bridge_state <= BRIDGE_LINK;
+                    else if (raise)
+                        bridge_state <= BRIDGE_REQUEST;
+                end
+                BRIDGE_REQUEST: begin
+                    if (~core_up_sync)
+                        bridge_state <= BRIDGE_LINK;
+                    else if (ack_sync)
+                        bridge_state <= BRIDGE_RELEASE;
+                end
+                BRIDGE_RELEASE: begin
+                    if (~core_up_sync)
+                        bridge_state <= BRIDGE_LINK;
+                    else if (~ack_sync)
+                        bridge_state <= BRIDGE_IDLE;
+                end
+                BRIDGE_LINK: begin
+                    if (link_ack_sync)
+                        bridge_state <= BRIDGE_LINK_RELEASE;
+                end
+                default: begin
+                    if (~core_up_sync)
+                        bridge_state <= BRIDGE_LINK;
+                    else if (~link_ack_sync)
+                        bridge_state <= BRIDGE_IDLE;
+                end
+            endcase
+        end
+    end
 
     always @(posedge hclk) begin
         if (!rst_n) begin
@@ -126,8 +141,6 @@ module ahb_slave (
             readyout_q <= 1'b1;
             resp_q <= 1'b0;
             rdata_q <= 32'd0;
-            req_q <= 1'b0;
-            raised <= 1'b0;
         end else begin
             case (phase)
                 PHASE_OPEN: begin
@@ -149,13 +162,11 @@ module ahb_slave (
                     readyout_q <= 1'b1;
                 end
                 default: begin
-                    if (raise) begin
-                        req_q <= 1'b1;
-                        raised <= 1'b1;
+                    if (dropped) begin
+                        phase <= PHASE_ERROR;
+                        resp_q <= 1'b1;
                     end
                     if (answered) begin
-                        req_q <= 1'b0;
-                        raised <= 1'b0;
                         rdata_q <= answer_rdata;
                         resp_q <= answer_error;
                     end
@@ -170,7 +181,8 @@ module ahb_slave (
         end
     end
 
-    // address phase, and the copy held for the core side while the request is high
+    // The held copy has no reset. After our reset the core side may still
+    // sample it for a request that it saw before, so it must stay as it is.
     reg [13:0] addr_q;
     reg        write_q;
     reg [13:0] hold_addr;
@@ -182,7 +194,7 @@ module ahb_slave (
             addr_q <= haddr[15:2];
             write_q <= hwrite;
         end
-        if (raise) begin
+        if (rst_n & raise) begin
             hold_addr <= addr_q;
             hold_write <= write_q;
             hold_wdata <= hwdata;
@@ -193,10 +205,10 @@ module ahb_slave (
     assign hresp = resp_q;
     assign hrdata = rdata_q;
 
-    assign request = req_q;
+    assign request = bridge_state[0];
     assign request_addr = hold_addr;
     assign request_write = hold_write;
     assign request_wdata = hold_wdata;
-    assign link_request = link_req_q;
+    assign link_request = bridge_state[1];
 
 endmodule

@@ -2,11 +2,12 @@
 //
 // A request from the AHB side is seen through a synchronizer, its held address
 // and data are taken into the configuration bus flops, and the PE's answer is
-// held with the acknowledge until the request falls (four-phase handshake). A
-// request that is already high when the core leaves reset, or that comes while
-// the MBIST controller holds the bus, is answered with ERROR at once. The link
-// handshake tells the AHB side after its own reset that no old access is left
-// here. The MBIST controller claims the bus here and gets it between accesses.
+// held with the acknowledge until the request falls (four-phase handshake).
+// After our reset we serve no request until we have acknowledged a link
+// handshake, which we do only while idle and seeing the request low, so a
+// request left high across the reset is never taken. The MBIST controller
+// claims the bus here and gets it between accesses, and a request that comes
+// while it holds the bus is answered with ERROR at once.
 module config_bridge (
     input  wire        clk,
     input  wire        rst_n,
@@ -54,7 +55,7 @@ module config_bridge (
     // access control
     reg ack_q;
     reg waiting;
-    reg seen_low;
+    reg linked;
     reg grant_q;
     reg link_ack_q;
     reg up_q;
@@ -64,17 +65,19 @@ module config_bridge (
     wire reject;
     wire issue;
     wire finish;
+    wire quiet;
 
-    assign fresh = request_sync & ~ack_q & ~waiting;
-    assign reject = fresh & (~seen_low | grant_q);
-    assign issue = fresh & seen_low & ~grant_q;
+    assign fresh = request_sync & ~ack_q & ~waiting & linked;
+    assign reject = fresh & grant_q;
+    assign issue = fresh & ~grant_q;
     assign finish = waiting & cfg_ack;
+    assign quiet = ~waiting & ~request_sync;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             ack_q <= 1'b0;
             waiting <= 1'b0;
-            seen_low <= 1'b0;
+            linked <= 1'b0;
             grant_q <= 1'b0;
             link_ack_q <= 1'b0;
             up_q <= 1'b0;
@@ -88,9 +91,9 @@ module config_bridge (
                 waiting <= 1'b1;
             else if (cfg_ack)
                 waiting <= 1'b0;
-            seen_low <= seen_low | ~request_sync;
+            linked <= linked | (link_request_sync & quiet);
             grant_q <= mbist_claim & (grant_q | (~waiting & ~issue));
-            link_ack_q <= link_request_sync & (link_ack_q | (~waiting & ~ack_q & ~request_sync));
+            link_ack_q <= link_request_sync & (link_ack_q | quiet);
             up_q <= 1'b1;
             req_q <= issue;
         end
@@ -111,15 +114,16 @@ module config_bridge (
         end
     end
 
-    // answer held for the AHB side
+    // The answer has no reset and keeps its value through a reset, because the
+    // AHB side may be taking it for an acknowledge that it saw just before.
     reg        error_q;
     reg [31:0] rdata_q;
 
     always @(posedge clk) begin
-        if (reject) begin
+        if (rst_n & reject) begin
             error_q <= 1'b1;
             rdata_q <= 32'd0;
-        end else if (finish) begin
+        end else if (rst_n & finish) begin
             error_q <= cfg_error;
             rdata_q <= cfg_rdata;
         end
