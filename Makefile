@@ -8,7 +8,7 @@ NUM_CORES ?= 8
 OPENROAD ?= openroad
 export FLOW_HOME NUM_CORES
 
-.PHONY: all pe pe-synth pe-floorplan pe-scan pe-pdn pe-place pe-views pe-image clean FORCE
+.PHONY: all pe pe-synth pe-floorplan pe-scan pe-pdn pe-place pe-views pe-image flow-selftest clean FORCE
 all: pe
 
 # $(call stamp,FILE,INPUTS,SETTINGS) writes a hash of the inputs' content and the settings into FILE, and
@@ -62,7 +62,8 @@ $(PE_BUILD)/synth.v: $(PE_BUILD)/synth.stamp
 	cp $(PE_BUILD)/orfs/results/asap7/pe/base/1_2_yosys.v $@
 
 $(PE_BUILD)/floorplan.stamp: $(PE_BUILD)/synth.v FORCE
-	$(call stamp,$@,$< $(PE_SDC) flow/pe/floorplan.tcl flow/common/asap7_lef.tcl flow/common/asap7_lib.tcl,$(PE_VT))
+	$(call stamp,$@,$< $(PE_SDC) flow/pe/floorplan.tcl flow/common/asap7_lef.tcl flow/common/asap7_lib.tcl \
+		flow/common/flow_checks.tcl,$(PE_VT))
 
 $(PE_BUILD)/floorplan.odb: $(PE_BUILD)/floorplan.stamp
 	$(call pe_stage,floorplan)
@@ -74,13 +75,14 @@ $(PE_BUILD)/scan.odb: $(PE_BUILD)/scan.stamp
 	$(call pe_stage,scan)
 
 $(PE_BUILD)/pdn.stamp: $(PE_BUILD)/scan.odb FORCE
-	$(call stamp,$@,$< flow/pe/pdn.tcl,)
+	$(call stamp,$@,$< flow/pe/pdn.tcl flow/common/flow_checks.tcl,)
 
 $(PE_BUILD)/pdn.odb: $(PE_BUILD)/pdn.stamp
 	$(call pe_stage,pdn)
 
 $(PE_BUILD)/place.stamp: $(PE_BUILD)/pdn.odb FORCE
-	$(call stamp,$@,$< $(PE_SDC) flow/pe/place.tcl flow/common/asap7_lib.tcl flow/common/asap7_rc.tcl flow/common/scan_stitch.tcl,$(PE_VT))
+	$(call stamp,$@,$< $(PE_SDC) flow/pe/place.tcl flow/common/asap7_lib.tcl flow/common/asap7_rc.tcl flow/common/scan_stitch.tcl \
+		flow/common/flow_checks.tcl,$(PE_VT))
 
 $(PE_BUILD)/place.odb: $(PE_BUILD)/place.stamp
 	$(call pe_stage,place)
@@ -100,7 +102,29 @@ pe-image: $(PE_BUILD)/place.odb
 	PE_BUILD=$(PE_BUILD) PE_IMAGE=runs/pe_place.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/pe/image.tcl \
 		> $(PE_BUILD)/logs/image.log 2>&1
 
+# Flow checks on small deliberate faults. A case expecting FAIL must also exit non-zero.
+FLOW_SELFTEST_BUILD ?= build/flow_selftest
+
+flow-selftest:
+	@mkdir -p $(FLOW_SELFTEST_BUILD)
+	@passed=0; failed=0; \
+	for case in tests/cases/flow_check_*.tcl; do \
+		expect=$$(sed -n 's/^# expect: //p' $$case); \
+		log=$(FLOW_SELFTEST_BUILD)/$$(basename $$case .tcl).log; \
+		FLOW_VT=LVT $(OPENROAD) -no_init -no_splash -threads 1 -exit $$case >$$log 2>&1; status=$$?; \
+		want=$$([ "$${expect%% *}" = PASS ]; echo $$?); got=$$([ $$status -eq 0 ]; echo $$?); \
+		if [ $$want -eq $$got ] && grep -qF -- "$${expect#* }" $$log; then \
+			echo "ok   $$case: exit $$status, $$expect"; passed=$$((passed + 1)); \
+		else \
+			echo "FAIL $$case: exit $$status, expected $$expect"; tail -5 $$log | sed 's/^/     /'; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
 clean::
 	rm -rf $(PE_BUILD)
 
 -include flow/strip/strip.mk
+-include flow/ci.mk
+-include flow/model.mk

@@ -47,7 +47,7 @@ State                Contents
 ``in0`` to ``in3``   input queues, two entries of 66 bits (tag in bits 65:64, data in 63:0)
 ``out0`` to ``out3`` output queues, two entries of 66 bits
 scratchpad           4 KB, 512 words of 64 bits in two 256x64 banks (bank = word address bit 0)
-pool                 ``POOL_DEPTH`` instructions (32), index 0 has the highest priority
+pool                 ``POOL_DEPTH`` instructions (17), index 0 has the highest priority
 CTRL, counters       run and count-enable bits, cycle and issue counters
 ===================  ==========================================================
 
@@ -451,19 +451,31 @@ Floorplan
 ---------
 
 The PE holds two 256x64 macros (16.72 x 42.0 um) and two 32x46 macros
-(6.08 x 11.2 um), 1,540 um2 of macros, and about 3,300 um2 of cells by our
-estimate before the first synthesis. At 54% utilization (cells, taps and
-macros over the core, after detailed placement of the scan netlist) that is
-a PE of about 70 x 128 um. The scratchpad macros stand at the south corners,
+(6.08 x 11.2 um), 1,540 um2 of macros. Before the first synthesis we
+estimated 3,300 um2 of cells and a PE of about 70 x 128 um at 54%
+utilization (cells, taps and macros over the core, after detailed placement
+of the scan netlist). The measured outline is below. The scratchpad macros stand at the south corners,
 the west one mirrored (MY) and the east one in R0, so that their pin edges
 face the load/store unit between them. The field SRAMs sit near the middle
 under the scheduler. Input and output queues lie along the west and east edges
 by lane, and the configuration and MBIST logic under the north edge.
 
+Pool depth. The specification allows 16 to 32 instructions, set from the
+first cell count to come nearest 24,000 placed cells a PE. Placement of the
+scan netlist at several depths gave 23,446 cells at 16, 23,814 at 17, 24,637
+at 18, 26,834 at 24 and 30,303 at 32 (runs/pe_pool_depth.rst), about 420
+cells a guard, so ``POOL_DEPTH`` is 17. The T loop kept between 190 and 290 ps
+of slack at every depth, and the worst paths are the token inputs into the
+per-guard terms.
+
+Outline. At depth 17 the PE places 3,460 um2 of cells and taps beside
+1,541 um2 of SRAMs. At 54% that needs a core of about 9,260 um2, and keeping
+the strip near 5:1 gives a PE of 75.0 x 129.5 um (runs/pe_floorplan.rst).
+
 The strip core is a 12 um west column (TAP, MBIST controller, AHB slave,
 stream adapters, reset synchronizers), eight PEs with seven 12 um gaps, a
 10 um east column for the east link stages, and a 12 um north channel along
-the whole length: about 666 x 140 um, or 4.8:1. The north channel is the only
+the whole length: about 706 x 141.5 um, or 5.0:1. The north channel is the only
 path along the strip for top-level wires, because the PEs block M1 to M6 and
 M7 runs north to south. It carries the clock trunk, ``scan_en``,
 ``test_mode``, the pipelined reset, the configuration and MBIST buses and the

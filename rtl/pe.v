@@ -5,7 +5,7 @@
 // access, and X2 writes the register, output queue or predicate. Results that are not late
 // are forwarded from X2 to X1, and every result from the register write port into D.
 module pe #(
-    parameter POOL_DEPTH = 32
+    parameter POOL_DEPTH = 17
 ) (
     input  wire        clk,
     input  wire        rst_n,

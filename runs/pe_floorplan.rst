@@ -1,5 +1,5 @@
-PE floorplan: outline from the first synthesis
-==============================================
+PE floorplan: outline from the placed area
+==========================================
 
 The PE outline is set by the cell area of the scan netlist after detailed
 placement, which must fill 54% of the core together with the taps and the
@@ -40,9 +40,45 @@ Strip (um)            778 x 158    770 x 154    both 4.9 to 5.0:1
 Utilization, placed   52.0%        54.2%        run 2 and run 3
 ====================  ===========  ===========  ==============
 
-The PE is therefore 83.0 x 142.0 um (``flow/pe/floorplan.tcl``). It has to
-be set again if the RTL moves the placed cell area by more than about 4%,
-since the floorplan check allows 54 +- 2%.
+The PE was therefore 83.0 x 142.0 um. It has to be set again whenever the
+RTL moves the placed cell area by more than about 4%, since the floorplan
+check allows 54 +- 2%.
+
+Pool depth 17
+-------------
+
+``POOL_DEPTH`` 17 (``runs/pe_pool_depth.rst``) placed at 44.4% on that
+outline, so we set it again from the depth-17 run. Its cells came to
+3,413.5 um2 and its 1,854 taps to 54.1 um2. The taps scale with the rows and
+the width, which puts them near 48 um2 on a smaller outline.
+
+================================================  =============
+Item                                              Area (um2)
+================================================  =============
+Cells, placed at depth 17                         3,413.5
+Taps (estimate for the new outline)               48
+SRAMs                                             1,540.7
+Core at 54%                                       9,263
+================================================  =============
+
+The strip is eight PEs of W x H with 106 um of columns and gaps across
+and a 12 um north channel, so it measures (8W + 106) x (H + 12) um and is
+5:1 when 8W = 5H - 46. The core is the outline less 1.08 um on every side,
+cut to whole rows (0.27 um) and sites (0.054 um).
+
+==================  ===============  ===============  ===============
+Outline (um)        75 x 129         75 x 129.5       75 x 130
+==================  ===============  ===============  ===============
+Core (um)           72.79 x 126.63   72.79 x 127.17   72.79 x 127.71
+Core (um2)          9,218            9,257            9,296
+Strip (um)          706 x 141        706 x 141.5      706 x 142
+Strip aspect        5.01:1           4.99:1           4.97:1
+Utilization         54.3%            54.0%            53.8%
+==================  ===============  ===============  ===============
+
+The PE is now 75.0 x 129.5 um (``flow/pe/floorplan.tcl``), and placement
+measured 54.0% (``runs/pe_place_5.rst``). The banks still stand in the
+south corners, and the 39.4 um between them is left to the load/store unit.
 
 Placement inside the outline follows the data flow. The scratchpad banks
 stand flush in the south corners, the west one mirrored (MY) and the east

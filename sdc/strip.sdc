@@ -131,6 +131,8 @@ if {$sdc_mode eq "flow"} {
     # scan_en and test_mode change only between shift cycles, which run at 10 ns, so the flow gives them eight core cycles.
     set_multicycle_path 8 -setup -from [get_ports {scan_en test_mode}]
     set_multicycle_path 7 -hold -from [get_ports {scan_en test_mode}]
+    # Into the tck and hclk flops the one-cycle max delay of the clock crossings below outranks a multicycle path, so the same eight cycles are given as a max delay from the ports, which outranks the clock-to-clock one. Their hold check is dropped with the crossings.
+    set_max_delay [expr {8 * $clk_period}] -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks {tck hclk}]
 }
 
 # Asynchronous resets

@@ -1,16 +1,17 @@
 # PE floorplan: outline, SRAM placement, rows and taps, pins
 source flow/common/asap7_lef.tcl
 source flow/common/asap7_lib.tcl
+source flow/common/flow_checks.tcl
 
 read_verilog $::env(PE_BUILD)/synth.v
 link_design pe
-read_sdc $::env(PE_SDC)
+read_sdc_checked $::env(PE_SDC)
 
 # Outline
 # The outline gives 54% utilization of the placed scan netlist and keeps the strip near 5:1
 # (runs/pe_floorplan.rst).
-set die_width 83.0
-set die_height 142.0
+set die_width 75.0
+set die_height 129.5
 set margin 1.08
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
@@ -72,6 +73,7 @@ foreach inst [list $bank0 $bank1 $field0 $field1] {
         [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
         [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
 }
+check_macros [dict create [$bank0 getName] MY [$bank1 getName] R0 [$field0 getName] MY [$field1 getName] R0]
 
 # Rows and taps
 # A 2 um halo keeps cells off the SRAM pin edges, where hold buffers will go.

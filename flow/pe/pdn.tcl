@@ -1,9 +1,11 @@
 # PE power grid
 read_db $::env(PE_BUILD)/scan.odb
+source flow/common/flow_checks.tcl
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+check_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid

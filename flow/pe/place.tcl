@@ -15,7 +15,9 @@ set chain_map $::env(PE_BUILD)/scan_chains.txt
 source flow/common/scan_stitch.tcl
 
 source flow/common/asap7_lib.tcl
-read_sdc $::env(PE_SDC)
+source flow/common/flow_checks.tcl
+read_sdc_checked $::env(PE_SDC)
+check_constrained
 source flow/common/asap7_rc.tcl
 
 # Cells kept from repair as in synthesis. The scan flops may change drive, never back to DFF.
@@ -33,6 +35,13 @@ repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Supplies
+# Port and repair buffers come without supply connections, so the rules run again.
+global_connect
+check_supplies
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 # Reports
 estimate_parasitics -placement

@@ -1,0 +1,3 @@
+# expect: PASS macros: 2 inside the core, on grid, apart and as planned
+source tests/cases/flow_macros.tcl
+check_macros $planned
