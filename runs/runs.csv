@@ -12,3 +12,4 @@ pe_place_5,pe,place,0.5,0,12.9,,,3460.3,23842,POOL_DEPTH 17 on 75 x 129.5 um; ut
 strip_place_1,strip,place,119.9,0,13.7,,,2072.3,12093,stand-in PE 70 x 128 um; plain global placement (timing-driven gave -537.0 ps); scan not stitched
 strip_place_2,strip,place,43.5,0,39.0,0,,2080.2,12169,PE abstract 83 x 142 um; core 769.9 x 153.9 um; global route check only; scan not stitched
 strip_place_3,strip,place,43.0,0,39.0,,,2081.2,12156,PE views with clk at the north middle; repair_timing -setup_margin 30 (without: -0.5 ps on scan_en into the TAP); scan not stitched
+strip_place_4,strip,place,136.0,0,39.2,,,2085.1,12171,PE views of pe_place_5 (75.0 x 129.5 um); core 706 x 141.5 um; scan not stitched
