@@ -7,3 +7,26 @@ ci:
 
 check-floorplan-pe:
 	$(CHECK_FLOORPLAN) --pe $(or $(PE_BUILD),build/pe)/place.odb
+
+# Own checks of the targets that sign-off does not measure
+.PHONY: check-scan-pe check-scan-strip check-x-reset check-mbist check-cells checks-selftest
+
+check-scan-pe:
+	scripts/scan_shift_sim.py --level pe --netlist $(PE_BUILD)/place.v --chain-map $(PE_BUILD)/scan_chains.txt --build build/checks/scan_pe
+
+check-scan-strip:
+	scripts/scan_shift_sim.py --level strip --netlist $(STRIP_BUILD)/final.v --pe-netlist $(PE_BUILD)/final.v --build build/checks/scan_strip
+
+check-x-reset:
+	scripts/x_after_reset.py --build build/checks/x_after_reset
+	scripts/x_after_reset.py --pe-netlist $(PE_BUILD)/place.v --build build/checks/x_after_reset_pe
+
+check-mbist:
+	scripts/mbist_netlist_sim.py --pe-netlist $(PE_BUILD)/place.v --build build/checks/mbist
+
+check-cells:
+	$(STRIP_OPENROAD) -python scripts/count_cells.py --pe $(PE_BUILD)/place.odb --pe-chains $(PE_BUILD)/scan_chains.txt \
+		--strip $(STRIP_BUILD)/place.odb --strip-chains build/checks/scan_strip/lengths.txt
+
+checks-selftest:
+	scripts/checks_selftest.py
