@@ -11,9 +11,9 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from wehrlite import (  # noqa: E402
-    ADD, ALU_OPS, CTRL, CYCLES, EQ, ISSUED, LD, MASK32, MASK64, MUL, MUL_OPS, MULH,
-    MULS, NE, OR, POOL_DEPTH, PRED, RX_PORTS, SLL, SRC_IMM, SRC_ZERO, SRL, ST, STATUS,
-    SUB, TX_PORTS, XOR, PE, Instruction, ModelError, Strip, dst_out, dst_pred, dst_reg,
+    ADD, ALU_OPS, CLZ, CTRL, CTZ, CYCLES, EQ, FIELD_INDICES, ISSUED, LD, MASK32, MASK64, MUL,
+    MUL_OPS, MULH, MULS, NE, OR, POOL_DEPTH, PRED, RX_PORTS, SLL, SRC_IMM, SRC_ZERO, SRL, ST,
+    STATUS, SUB, TX_PORTS, XOR, PE, Instruction, ModelError, Strip, dst_out, dst_pred, dst_reg,
     field_addr, guard_addr, load_writes, pe_base, reg_addr, run_scenario, spad_addr,
     spad_writes, src_queue, src_reg)
 
@@ -148,8 +148,12 @@ def check_state(script, pe_model, number, spad_words=()):
         script.read(spad_addr(number, word, 1), value >> 32)
 
 
-def scenario(script, strip, active, rx_tokens, tx_delays, spads, reset=True, clear=None):
-    """Loads, runs and checks one token-driven scenario on the model and in the script."""
+def scenario(script, strip, active, rx_tokens, tx_delays, spads, reset=True, clear=None,
+             busy=None):
+    """Loads, runs and checks one token-driven scenario on the model and in the script.
+
+    busy gives for each PE the accesses, all refused, that follow its CTRL write.
+    """
     if reset:
         script.core_reset()
     for number in active:
@@ -158,6 +162,11 @@ def scenario(script, strip, active, rx_tokens, tx_delays, spads, reset=True, cle
     last = run_scenario(strip, active, rx_tokens, tx_delays)
     for number in active:
         script.write(pe_base(number) + CTRL, 3)
+        for write, addr in (busy or {}).get(number, []):
+            if write:
+                script.write(addr, 0xFFFFFFFF, ERROR)
+            else:
+                script.read(addr, expect=ERROR)
     script.wait(64)
     script.clear()
     for port, tokens in rx_tokens.items():
@@ -446,26 +455,64 @@ def hazards(path):
     ops = ALU_OPS + MUL_OPS + [0x06, 0x0B, 0x1F, 0x3F]
     pairs = [(0, 0), (0x80000000FFFFFFFF, 0x0000001F00000021),
              (0x7FFF8000FFFF0001, 0xFFFF80018000FFFF), (0x00010000DEADBEEF, 0x1234567800000010)]
-    steps = []
-    for index, opcode in enumerate(ops):
-        fields = dict(src0=src_queue(1), src1=src_queue(3), op0=opcode, op1=opcode,
-                      dst=dst_out(1 if index % 2 else 3), tag=index & 3)
-        if index == len(ops) - 1:
-            fields["deq_mask"] = bits(1, 3)
-        steps.append(fields)
-    steps.append(dict(src0=SRC_ZERO, op0=ADD, op1=LD, dst=dst_out(2), tag=1))
-    pool = {0: go_instruction()}
-    for state, fields in enumerate(steps):
-        guard = step_guard(state, width=5)
-        if state == len(steps) - 1:
-            guard["pred_clear"] = state
-            guard["pred_set"] = 0
-        guard.update(fields)
-        pool[1 + state] = Instruction(**guard)
     rx = {"east_rx0": [(0, 3, 0)] + [(k, 0, a) for k, (a, b) in enumerate(pairs)],
           "east_rx1": [(k, 0, b) for k, (a, b) in enumerate(pairs)]}
-    # The last step starts the next pair; it ends the run once in1 and in3 are empty
-    run(pool, rx)
+    half = len(ops) // 2
+    for first in (0, half):
+        steps = []
+        for index in range(first, first + half):
+            fields = dict(src0=src_queue(1), src1=src_queue(3), op0=ops[index], op1=ops[index],
+                          dst=dst_out(1 if index % 2 else 3), tag=index & 3)
+            if index == first + half - 1:
+                fields["deq_mask"] = bits(1, 3)
+            steps.append(fields)
+        steps.append(dict(src0=SRC_ZERO, op0=ADD, op1=LD, dst=dst_out(2), tag=1))
+        pool = {0: go_instruction()}
+        for state, fields in enumerate(steps):
+            guard = step_guard(state)
+            if state == len(steps) - 1:
+                guard["pred_clear"] = state
+                guard["pred_set"] = 0
+            guard.update(fields)
+            pool[1 + state] = Instruction(**guard)
+        # The last step starts the next pair; it ends the run once in1 and in3 are empty
+        run(pool, rx)
+
+    # A st with an output destination holds that queue's entry while in flight and sends nothing
+    pool = {0: go_instruction()}
+    pool[1] = Instruction(pred_care=GO | bits(0, 1), pred_value=GO, src0=SRC_ZERO,
+                          src1=src_reg(0), op0=ST, imm0=3, dst=dst_out(1), tag=3,
+                          pred_set=bits(0))
+    pool[2] = Instruction(pred_care=GO | bits(0, 1), pred_value=GO | bits(0), src0=SRC_ZERO,
+                          src1=src_reg(0), op0=ST, imm0=4, dst=dst_out(1), tag=3,
+                          pred_set=bits(1))
+    pool[3] = Instruction(pred_care=GO | bits(1, 2), pred_value=GO | bits(1), src0=SRC_IMM,
+                          imm0=0xAA, imm1=0x1, dst=dst_out(1), tag=1, pred_set=bits(2))
+    pool[4] = Instruction(pred_care=GO | bits(1, 3), pred_value=GO | bits(1), src0=SRC_IMM,
+                          imm0=0xBB, imm1=0x2, dst=dst_out(3), tag=2, pred_set=bits(3))
+    run(pool, spad={3: 0, 4: 0})
+
+    # A st with a predicate destination keeps the bit pending and leaves it as it was
+    pool = {0: go_instruction()}
+    pool[1] = Instruction(pred_care=GO | bits(0), pred_value=GO, src0=SRC_ZERO,
+                          src1=src_reg(0), op0=ST, imm0=6, dst=dst_pred(6), pred_set=bits(0))
+    pool[2] = Instruction(pred_care=GO | bits(0, 1, 6), pred_value=GO | bits(0), src0=SRC_IMM,
+                          imm0=0x66, dst=dst_out(1), tag=1, pred_set=bits(1))
+    pool[3] = Instruction(pred_care=GO | bits(0, 2), pred_value=GO | bits(0), src0=SRC_IMM,
+                          imm0=0x77, dst=dst_out(3), tag=3, pred_set=bits(2))
+    run(pool, spad={6: 0})
+
+    # A predicate writer whose guard stays true reissues only once its own write has landed,
+    # and holds back the rest until a token on in3 stops it
+    pool = {0: go_instruction()}
+    pool[1] = Instruction(pred_care=GO | bits(3), pred_value=GO, queue_check=bits(3),
+                          queue_tags={3: 1}, deq_mask=bits(3), src0=src_queue(3), dst=dst_out(1),
+                          tag=0, pred_set=bits(3))
+    pool[2] = Instruction(pred_care=GO | bits(3), pred_value=GO, src0=src_reg(0), src1=src_reg(7),
+                          op0=NE, dst=dst_pred(2))
+    pool[3] = Instruction(pred_care=GO | bits(3, 4), pred_value=GO | bits(3), src0=SRC_IMM,
+                          imm0=0x52, dst=dst_out(3), tag=1, pred_set=bits(4))
+    run(pool, dict(start, east_rx1=[(13, 1, 0x5100000051)]))
 
     script.save(path)
 
@@ -521,7 +568,7 @@ def random_pool(rng, number, count, memory_words):
         elif roll < 0.75:
             dst = dst_reg(rng.randrange(4))
         elif roll < 0.92:
-            dst = dst_pred(rng.randrange(4))
+            dst = dst_pred(rng.randrange(8))
         else:
             dst = 0
         roll = rng.random()
@@ -541,17 +588,18 @@ def random_pool(rng, number, count, memory_words):
             op0 = ST
             src0 = SRC_ZERO
             imm0 = (rng.getrandbits(23) << 9) | rng.choice(memory_words)
-            dst = 0
+            if rng.random() < 0.6:
+                dst = 0
         care = 0
         value = 0
-        for bit in range(4):
-            if rng.random() < 0.2:
+        for bit in range(8):
+            if rng.random() < (0.2 if bit < 4 else 0.06):
                 care |= 1 << bit
                 value |= rng.randrange(2) << bit
         set_mask = 0
         clear_mask = 0
-        for bit in range(4):
-            roll = rng.random()
+        for bit in range(8):
+            roll = rng.random() * (1 if bit < 4 else 3)
             if roll < 0.15:
                 set_mask |= 1 << bit
             elif roll < 0.3:
@@ -639,9 +687,84 @@ def random_case(path, seed, instructions=12, tokens=14, active=range(8)):
     script = Script()
     script.case(seed)
     scenario(script, strip, list(active), rx, delays, spads, reset=False)
+    looped = loop_case(script, (seed - 1) % 4)
     script.save(path)
     outputs = sum(len(receiver.received) for receiver in strip.receivers.values())
-    return sum(len(pe.issue_log) for pe in strip.pes), outputs
+    return sum(len(pe.issue_log) for pe in strip.pes), outputs, looped
+
+
+# Datapath loop on every PE
+
+LOOP_OPS = ALU_OPS + MUL_OPS + [0x06, 0x0B, 0x1F, 0x3F] + [ADD, SUB, CLZ, CTZ]
+LOOP_ITERATIONS = 40
+LOOP_EXIT = [4, 6, 7, 6]
+
+
+def loop_ops(lane, variant):
+    """Seven opcodes of one lane for one variant; the four variants cover every opcode."""
+    ops = list(LOOP_OPS)
+    random.Random(100 + lane).shuffle(ops)
+    return ops[7 * variant:7 * variant + 7]
+
+
+def loop_pool(variant, rng):
+    """A Weyl sequence in r0 feeds a chain of seven operations in every iteration, and
+    each result is folded into r1 at once, so that a wrong result anywhere is still seen
+    in the registers at the end."""
+    step = [rng.getrandbits(32) | 1, rng.getrandbits(32) | 1]
+    start = [rng.getrandbits(32), rng.getrandbits(32)]
+    target = (start[0] + LOOP_ITERATIONS * step[0]) & MASK32
+    lane0 = loop_ops(0, variant)
+    lane1 = loop_ops(1, variant)
+    folds = [(ADD, XOR), (XOR, SUB), (SUB, ADD)]
+    steps = [dict(src0=src_reg(0), src1=SRC_IMM, op0=ADD, op1=ADD, imm0=step[0], imm1=step[1],
+                  dst=dst_reg(0)),
+             dict(src0=src_reg(0), src1=SRC_IMM, op0=EQ, imm0=target,
+                  dst=dst_pred(LOOP_EXIT[variant]))]
+    results = [2, 3, 4, 5, 6, 7, 2]
+    for k in range(7):
+        result = results[k]
+        previous = src_reg(results[k - 1])
+        first, second = [(src_reg(0), SRC_IMM), (previous, src_reg(0)), (src_reg(0), previous),
+                         (previous, SRC_IMM)][(k + variant) % 4]
+        steps.append(dict(src0=first, src1=second, op0=lane0[k], op1=lane1[k],
+                          imm0=rng.getrandbits(32), imm1=rng.getrandbits(32),
+                          dst=dst_reg(result)))
+        fold = folds[(k + variant) % 3]
+        steps.append(dict(src0=src_reg(1), src1=src_reg(result), op0=fold[0], op1=fold[1],
+                          dst=dst_reg(1)))
+    pool = {0: Instruction(pred_care=GO, pred_value=0, src0=SRC_IMM, imm0=start[0],
+                           imm1=start[1], dst=dst_reg(0), pred_set=GO, name="start")}
+    # Every step waits for the exit bit while its write is in flight, and the loop ends
+    # as soon as it lands
+    for state, fields in enumerate(steps):
+        guard = step_guard(state)
+        guard["pred_care"] |= bits(LOOP_EXIT[variant])
+        guard.update(fields)
+        pool[1 + state] = Instruction(**guard)
+    return pool
+
+
+def loop_case(script, variant):
+    rng = random.Random(200 + variant)
+    strip = Strip()
+    for number in range(8):
+        strip.pes[number].pool = loop_pool(variant, rng)
+    # Pool and scratchpad accesses to a running PE are refused and leave its pipeline,
+    # its pool and its write-assembly register alone
+    busy = {}
+    for number in range(8):
+        busy[number] = [(0, spad_addr(number, 2 * number + 1, 0)),
+                        (1, spad_addr(number, 7, 0)),
+                        (0, field_addr(number, 3 + variant, number & 1, 1)),
+                        (1, field_addr(number, 5 + number, 0, 0)),
+                        (0, guard_addr(number, 6 + variant, 1)),
+                        (1, guard_addr(number, 2 + number, 0))]
+    script.case(100 + variant)
+    scenario(script, strip, list(range(8)), {}, {}, {}, busy=busy)
+    for number in range(8):
+        script.write(spad_addr(number, 7, 1), 0x77777777, ERROR)
+    return sum(pe.issued for pe in strip.pes)
 
 
 # AHB register map
@@ -745,7 +868,7 @@ def ahb(path, seed=5):
         for word in (0, 1, 7, 255, 256, 511):
             bus.write(spad_addr(pe, word, 0), rng.getrandbits(32))
             bus.write(spad_addr(pe, word, 1), rng.getrandbits(32))
-        for index in (0, 5, 31):
+        for index in (0, 1, 5, POOL_DEPTH - 1, POOL_DEPTH, FIELD_INDICES - 1):
             for lane in range(2):
                 bus.write(field_addr(pe, index, lane, 0), rng.getrandbits(32))
                 bus.write(field_addr(pe, index, lane, 1), rng.getrandbits(32))
@@ -755,7 +878,7 @@ def ahb(path, seed=5):
         for word in (0, 1, 7, 255, 256, 511):
             bus.read(spad_addr(pe, word, 0))
             bus.read(spad_addr(pe, word, 1))
-        for index in (0, 5, 31):
+        for index in (0, 1, 5, POOL_DEPTH - 1, POOL_DEPTH, FIELD_INDICES - 1):
             for lane in range(2):
                 bus.read(field_addr(pe, index, lane, 0))
                 bus.read(field_addr(pe, index, lane, 1))
@@ -780,7 +903,7 @@ def ahb(path, seed=5):
     # Offsets outside the map, guard word 3 and read-only registers
     script.case(3)
     for offset in (0x1200, 0x13FC, 0x1600, 0x17FC, 0x1814, 0x1818, 0x1900, 0x1BFC,
-                   0x1C40, 0x1FFC, 0x140C, 0x15FC):
+                   0x1C40, 0x1FFC, 0x140C, 0x15FC, 0x1508, 0x150C, 0x1510, 0x1518, 0x15F0):
         bus.write(pe_base(1) + offset, 0xFFFFFFFF)
         bus.read(pe_base(1) + offset)
     for offset in (STATUS, CYCLES, ISSUED, PRED, 0x1C00, 0x1C3C):
@@ -947,7 +1070,7 @@ def mbist(path):
     script.write(spad_addr(6, 300, 1), 0xFFFFFFFF)
     script.write(field_addr(5, 31, 1, 0), 0xFFFFFFFF)
     script.write(field_addr(5, 31, 1, 1), 0x3FFF)
-    script.write(guard_addr(5, 31, 0), 0x5A5A5A5A)
+    script.write(guard_addr(5, POOL_DEPTH - 1, 0), 0x5A5A5A5A)
     script.read(spad_addr(3, 17, 1), 0x24681357)
     script.read(field_addr(5, 31, 1, 1), 0x3FFF)
     script.ret()
@@ -958,7 +1081,7 @@ def mbist(path):
     script.read(spad_addr(6, 300, 1), 0)
     script.read(field_addr(5, 31, 1, 0), 0)
     script.read(field_addr(5, 31, 1, 1), 0)
-    script.read(guard_addr(5, 31, 0), 0x5A5A5A5A)
+    script.read(guard_addr(5, POOL_DEPTH - 1, 0), 0x5A5A5A5A)
     script.save(path)
 
 
@@ -972,11 +1095,11 @@ def main():
     mbist(os.path.join(cases, "mbist.hex"))
     hazards(os.path.join(cases, "hazards.hex"))
     ahb(os.path.join(cases, "ahb.hex"))
-    for seed, instructions, tokens in ((1, 12, 14), (2, 12, 14), (3, 12, 14), (4, 20, 20)):
-        issued, outputs = random_case(os.path.join(cases, "random_%d.hex" % seed), seed,
-                                      instructions, tokens)
-        print("random_%d: the model issues %d instructions and sends %d tokens out"
-              % (seed, issued, outputs))
+    for seed, instructions, tokens in ((1, 12, 14), (2, 12, 14), (3, 12, 14), (4, 13, 20)):
+        issued, outputs, looped = random_case(os.path.join(cases, "random_%d.hex" % seed), seed,
+                                              instructions, tokens)
+        print("random_%d: the model issues %d instructions and sends %d tokens out, "
+              "then %d in the loop" % (seed, issued, outputs, looped))
 
 
 if __name__ == "__main__":

@@ -10,7 +10,8 @@ hardware changes them, because T reads them.
 
 MASK32 = 0xFFFFFFFF
 MASK64 = (1 << 64) - 1
-POOL_DEPTH = 32
+POOL_DEPTH = 17
+FIELD_INDICES = 32
 QUEUE_DEPTH = 2
 WORDS = 512
 
@@ -226,13 +227,16 @@ def reg_addr(pe, reg, high=0):
 def load_writes(pe, pool, clear=None):
     """AHB writes that load a pool: field beats low first, then guard words.
 
-    clear lists the empty slots whose valid bit is written to zero (all by default).
+    clear lists the empty slots to clear (all by default). An empty slot gets a guard that
+    is always ready and a clear valid bit, so that it issues if valid is not obeyed.
     """
     writes = []
     for index in range(POOL_DEPTH):
         instruction = pool.get(index)
         if instruction is None:
             if clear is None or index in clear:
+                writes.append((guard_addr(pe, index, 0), 0))
+                writes.append((guard_addr(pe, index, 1), 0))
                 writes.append((guard_addr(pe, index, 2), 0))
             continue
         guard = instruction.guard_words()
@@ -265,6 +269,7 @@ class Slot:
         self.reg_dst = None
         self.out_dst = None
         self.pred_dst = None
+        self.writes = False
         self.value = 0
 
 
@@ -394,19 +399,22 @@ class PE:
             low = lane_op(instruction.op0, a, b)
             high = lane_op(instruction.op1, a >> 32, b >> 32)
             result = (high << 32) | low
+        # T sees only the guard, so a st keeps its destination in the readiness
+        # rules while it is in flight and writes nothing at the end of X2
         kind = instruction.dst_kind()
-        if result is not None:
-            if kind == 1:
-                slot.reg_dst = instruction.dst & 7
+        slot.writes = result is not None
+        if kind == 1:
+            slot.reg_dst = instruction.dst & 7
+            if slot.writes:
                 self.regs[slot.reg_dst] = result
-            elif kind == 2:
-                if instruction.dst & 4:
-                    raise ModelError("output select with bit 2 set")
-                slot.out_dst = instruction.dst & 3
-                slot.value = (instruction.tag, result)
-            elif kind == 3:
-                slot.pred_dst = instruction.dst & 7
-                slot.value = result & 1
+        elif kind == 2:
+            if instruction.dst & 4:
+                raise ModelError("output select with bit 2 set")
+            slot.out_dst = instruction.dst & 3
+            slot.value = (instruction.tag, result)
+        elif kind == 3:
+            slot.pred_dst = instruction.dst & 7
+            slot.value = (result or 0) & 1
         return slot
 
     def step(self, in_valid, in_token, in_up, out_credit, out_up, cycle=None):
@@ -418,7 +426,7 @@ class PE:
         # X2 write back
         slot = self.stage_x2
         enqueue = [None] * 4
-        if slot:
+        if slot and slot.writes:
             if slot.out_dst is not None:
                 enqueue[slot.out_dst] = slot.value
             if slot.pred_dst is not None:

@@ -5,8 +5,10 @@ module strip_tb;
 
     localparam MAX_TOKENS = 1024;
     localparam SCRIPT_SIZE = 16384;
-    localparam HCLK_HALF = 1.25;
-    localparam TCK_HALF = 10.0;
+    // hclk and tck run 0.4% and 0.5% fast, so that their phase against clk drifts
+    // through every value during a run, as it does between asynchronous clocks
+    localparam HCLK_HALF = 1.245;
+    localparam TCK_HALF = 9.95;
     localparam IDCODE = 32'h10008001;
     localparam ANY_STAMP = 32'hFFFFFFFF;
 
@@ -197,10 +199,13 @@ module strip_tb;
     reg [8*64-1:0] file_name;
 
     integer failures;
+    reg stopping;
 
     task finish_fail;
         begin
-            $display("BENCH FAIL in %0s, case %0d, core cycle %0d", test_name, case_number, cycle);
+            if (!stopping)
+                $display("BENCH FAIL in %0s, case %0d, core cycle %0d", test_name, case_number, cycle);
+            stopping = 1'b1;
             $finish(0);
         end
     endtask
@@ -294,10 +299,10 @@ module strip_tb;
     task check_token;
         input integer port;
         input [65:0] value;
-        begin
+        if (!stopping) begin
             relative = cycle - t0;
             found = 0;
-            while (!found && tx_position[port] < tx_count[port]) begin
+            while (!found && !stopping && tx_position[port] < tx_count[port]) begin
                 ck = port * MAX_TOKENS + tx_position[port];
                 if (tx_list_data[ck] == value[63:0] && tx_list_tag[ck] == value[65:64]) begin
                     found = 1;
@@ -316,7 +321,7 @@ module strip_tb;
                 end
                 tx_position[port] = tx_position[port] + 1;
             end
-            if (!found) begin
+            if (!found && !stopping) begin
                 $display("BENCH FAIL port %0d sends %h tag %0d, which the model does not expect",
                          port, value[63:0], value[65:64]);
                 finish_fail;
@@ -327,7 +332,7 @@ module strip_tb;
 
     // Agents act at the falling edge: they read the strip's outputs for this cycle and
     // drive its inputs for this cycle.
-    always @(negedge clk) if (!agents_live) begin
+    always @(negedge clk) if (!agents_live || stopping) begin
         rx_valid = 8'h00;
         rx_sender_up = 8'h00;
         tx_flow = 8'h00;
@@ -388,7 +393,8 @@ module strip_tb;
         // Memory stream sinks
         for (ap = 0; ap < 2; ap = ap + 1) begin
             tx_flow[ap] = (sink_pattern[ap] == 0) || (sink_pattern[ap] == 1 && !pattern_phase[0])
-                         || (sink_pattern[ap] == 2 && lfsr[ap * 5 + 7]);
+                         || (sink_pattern[ap] == 2 && lfsr[ap * 5 + 7])
+                         || (sink_pattern[ap] == 3 && lfsr[ap * 5 + 7] && lfsr[ap * 5 + 10]);
             if (tx_valid[ap] && tx_flow[ap] && tx_check[ap])
                 check_token(ap, tx_data[ap*66 +: 66]);
         end
@@ -1009,11 +1015,13 @@ module strip_tb;
         begin
             script_load("tests/cases/links.hex");
             script_run;
+            // Slow sinks on lanes A and B back every queue up to its end, so that
+            // queues send while full
             source_pattern[0] = 2;
             source_pattern[1] = 1;
-            sink_pattern[0] = 1;
+            sink_pattern[0] = 3;
             sink_pattern[1] = 2;
-            receiver_delay[2] = 1;
+            receiver_delay[2] = 6;
             receiver_delay[3] = 9;
             receiver_random[4] = 1;
             receiver_delay[5] = 2;
@@ -1135,14 +1143,29 @@ module strip_tb;
                     finish_fail;
                 end
             end
+            // The slave leaves reset on the second rising edge after hresetn rises, so a
+            // write offered at the first two edges is ignored and the read at the third is
+            // the first access. PE0's CTRL differs from PE7's.
+            hresetn = 1'b1;
+            ahb_hsel = 1'b1;
+            ahb_htrans = 2'b10;
+            ahb_haddr = 16'h6000 + 16'h1800;
+            ahb_hwrite = 1'b1;
+            ahb_hwdata = 32'h0;
+            for (n = 1; n <= 2; n = n + 1) begin
+                @(negedge hclk);
+                if (!ahb_hreadyout || ahb_hresp) begin
+                    $display("BENCH FAIL hreadyout %b hresp %b after rising edge %0d of hclk after hresetn rises, expected a transfer there to be ignored",
+                             ahb_hreadyout, ahb_hresp, n);
+                    note_fail;
+                end
+            end
             ahb_hsel = 1'b0;
             ahb_htrans = 2'b00;
-            // first access after the reset, to PE0, whose CTRL differs from PE7's
-            hresetn = 1'b1;
             ahb_now = 1'b1;
             ahb_transfer(1'b0, 16'h0000 + 16'h1800, 32'h0, 3'd2, response, rdata);
             if (response || rdata != 32'h1) begin
-                $display("BENCH FAIL the first AHB read after hresetn rises gives %0s %h, expected OKAY 00000001 (PE0 CTRL)",
+                $display("BENCH FAIL a read of PE0 CTRL at the third rising edge of hclk after hresetn rises gives %0s %h, expected OKAY 00000001",
                          response ? "ERROR" : "OKAY", rdata);
                 note_fail;
             end
@@ -1164,8 +1187,10 @@ module strip_tb;
             #(TCK_HALF * 2.0);
             trst_n = 1'b1;
             #(TCK_HALF);
-            // the first access: two edges with tms high let the release synchronizer finish
-            tap_step(1'b1, 1'b0, response);
+            // The TAP stays in Test-Logic-Reset for the first two edges whatever tms is, so
+            // this sequence reaches Run-Test/Idle only if it ignores them.
+            tap_step(1'b0, 1'b0, response);
+            tap_step(1'b0, 1'b0, response);
             tap_step(1'b1, 1'b0, response);
             tap_step(1'b0, 1'b0, response);
             check_idcode;
@@ -1508,6 +1533,7 @@ module strip_tb;
             seed = 1;
         case_number = 0;
         failures = 0;
+        stopping = 1'b0;
 
         cycle = 64'd0;
         t0 = 64'd0;

@@ -1,0 +1,3 @@
+# Constraints of tests/cases/flow_logic.v, without the output delay
+create_clock -name clk -period 1250 [get_ports clk]
+set_input_delay -clock clk 300 [get_ports {a b}]
