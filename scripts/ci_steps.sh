@@ -25,9 +25,9 @@ step() {
     grep -E '^SIGNOFF|^(PASS|FAIL|OPEN)  ' "$out/$name.log" | tail -40 || true
 }
 
-# Function: lock, design, bench and mutants at both levels
-step signoff_pe_function signoff run signoff/pe.toml --only lock,design,bench,mutants --out "$out/pe_function"
-step signoff_strip_function signoff run signoff/strip.toml --only lock,design,bench,mutants --out "$out/strip_function"
+# Function: lock, design, bench, coverage and mutants at both levels
+step signoff_pe_function signoff run signoff/pe.toml --only lock,design,bench,coverage,mutants --out "$out/pe_function"
+step signoff_strip_function signoff run signoff/strip.toml --only lock,design,bench,coverage,mutants --out "$out/strip_function"
 
 # PE flow through placement, with the flow's own checks
 step pe_flow make pe pe-views NUM_CORES=8

@@ -54,7 +54,7 @@ macros, Yosys, Verilator, Icarus Verilog, KLayout, Python 3 and, for
 The test command is `make ci`, which `.ci/run` calls after installing its
 packages. It runs:
 
-- `signoff run --only lock,design,bench,mutants` at both levels,
+- `signoff run --only lock,design,bench,coverage,mutants` at both levels,
 - the PE flow through placement (`make pe pe-views`), which stops on an
   unconstrained endpoint, a constraint that matches nothing, an illegal macro
   or an unconnected supply,
