@@ -125,6 +125,7 @@ flow-selftest:
 clean::
 	rm -rf $(PE_BUILD)
 
+-include flow/pe/backend.mk
 -include flow/strip/strip.mk
 -include flow/ci.mk
 -include flow/model.mk

@@ -109,7 +109,12 @@ Ports                                                                           
 ``scan_out``                                                                     out        625 ps (half a period)
 ===============================================================================  =========  ======================
 
-In shift every PE port gets 5000 ps, as at the strip. The minimum delays are 0,
+In shift the scan ports get half of the 10 ns period (5000 ps), as at the
+strip. The other PE ports keep the budgets above in every mode, because they
+face the same top flops at the same distance in shift as in func. Half the
+shift period on each side would leave no time at all for the one
+combinational path through a PE, from ``outN_up`` to ``outN_valid``, which
+sign-off found in shift mode (runs/pe_route_2.rst). The minimum delays are 0,
 and the top fixes any hold shortfall on its own side, where the PE's Liberty
 view gives the real hold times of its pins.
 

@@ -61,10 +61,6 @@ set outside [at_mean_arrival clk]
 set near_budget 300
 set edge_budget 750
 set scan_budget [expr {$clk_period / 2}]
-if {$sdc_mode eq "shift"} {
-    set near_budget [expr {$clk_period / 2}]
-    set edge_budget [expr {$clk_period / 2}]
-}
 
 # Links, tokens in (a strip port in the worst case)
 set token_inputs [get_ports {in*_valid in*_data*}]

@@ -2,7 +2,7 @@ include = "signoff/pe.limits.toml"
 design = "designs/pe.json"
 
 [files]
-synth = "build/pe/1_synth.v"
+synth = "build/pe/synth.v"
 odb = "build/pe/final.odb"
 gds = "build/pe/final.gds"
 
@@ -23,20 +23,18 @@ sdc = ["sdc/pe_capture.sdc"]
 name = "mbist"
 sdc = ["sdc/pe_mbist.sdc"]
 
-# Port budgets, derived in doc/timing.rst
+# Port budgets, derived in doc/timing.rst; the link, configuration and MBIST
+# ports face the same top flops in every mode, shift included
 [[timing.port]]
 name = ["in*_valid", "in*_data*"]
-modes = ["func", "capture", "mbist"]
 input_ns = [0.0, 0.75]
 
 [[timing.port]]
 name = ["in*_credit"]
-modes = ["func", "capture", "mbist"]
 output_ns = [0.0, 0.75]
 
 [[timing.port]]
 name = ["in*_up", "out*", "rst_n", "cfg_*", "mbist_*"]
-modes = ["func", "capture", "mbist"]
 input_ns = [0.0, 0.3]
 output_ns = [0.0, 0.3]
 

@@ -2,7 +2,7 @@ include = "signoff/strip.limits.toml"
 design = "designs/strip.json"
 
 [files]
-synth = "build/strip/1_synth.v"
+synth = "build/strip/synth.v"
 odb = "build/strip/final.odb"
 gds = "build/strip/final.gds"
 
@@ -35,9 +35,9 @@ model = ["tb/models/fakeram_32x46.v"]
 # PE partition, placed as u_pe0 to u_pe7
 [[macro]]
 name = "pe"
-lef = "build/pe/pe.lef"
+lef = "build/pe/pe_final.lef"
 gds = "build/pe/final.gds"
-lib = { slow = "build/pe/pe_slow.lib", typical = "build/pe/pe_typical.lib", fast = "build/pe/pe_fast.lib" }
+lib = { slow = "build/pe/pe_final_ss.lib", typical = "build/pe/pe_final_tt.lib", fast = "build/pe/pe_final_ff.lib" }
 
 # Asynchronous inputs
 [[crossing]]
