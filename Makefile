@@ -82,7 +82,7 @@ $(PE_BUILD)/pdn.odb: $(PE_BUILD)/pdn.stamp
 
 $(PE_BUILD)/place.stamp: $(PE_BUILD)/pdn.odb FORCE
 	$(call stamp,$@,$< $(PE_SDC) flow/pe/place.tcl flow/common/asap7_lib.tcl flow/common/asap7_rc.tcl flow/common/scan_stitch.tcl \
-		flow/common/flow_checks.tcl,$(PE_VT))
+		flow/common/flow_checks.tcl flow/common/net_names.tcl,$(PE_VT))
 
 $(PE_BUILD)/place.odb: $(PE_BUILD)/place.stamp
 	$(call pe_stage,place)

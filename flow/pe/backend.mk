@@ -38,7 +38,7 @@ $(PE_BUILD)/route.odb: $(PE_BUILD)/route.stamp
 
 # Fill, final files and parasitics
 $(PE_BUILD)/finish.stamp: $(PE_BUILD)/route.odb FORCE
-	$(call stamp,$@,$< $(PE_SDC) flow/pe/finish.tcl flow/pe/corners.tcl,$(PE_VT))
+	$(call stamp,$@,$< $(PE_SDC) flow/pe/finish.tcl flow/pe/corners.tcl flow/common/net_names.tcl,$(PE_VT))
 
 $(PE_BUILD)/final.odb $(PE_BUILD)/final.def $(PE_BUILD)/final.v $(PE_BUILD)/final.spef &: $(PE_BUILD)/finish.stamp
 	$(call pe_backend_stage,finish)

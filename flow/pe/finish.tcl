@@ -37,6 +37,7 @@ foreach inst [$block getInsts] {
         lappend physical [$master getName]
     }
 }
+source flow/common/net_names.tcl
 write_db $::env(PE_BUILD)/final.odb
 write_def $::env(PE_BUILD)/final.def
 write_verilog -remove_cells [lsort -unique $physical] $::env(PE_BUILD)/final.v

@@ -84,5 +84,6 @@ puts $summary "scan_flops [llength [get_cells -filter {ref_name =~ SDF*} *]]"
 close $summary
 puts [exec cat $reports/place_summary.txt]
 
+source flow/common/net_names.tcl
 write_db $::env(PE_BUILD)/place.odb
 write_verilog $::env(PE_BUILD)/place.v
