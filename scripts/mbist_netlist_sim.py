@@ -140,6 +140,8 @@ def main():
     parser.add_argument("--rtl", nargs="+", default=["rtl"], help="RTL folders for the strip when no strip netlist")
     parser.add_argument("--models", default="tb/models", help="folder of the macro models")
     parser.add_argument("--build", default="build/checks/mbist")
+    parser.add_argument("--starts", nargs="+", default=["1", "2", "3", "ones"],
+                        help="register starts on netlists: seeds, ones, or x for unknown")
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
     folder = Path(args.build)
@@ -157,12 +159,38 @@ def main():
     pe = f"PE netlist {args.pe_netlist}" if args.pe_netlist else "PE RTL"
     print(f"{strip} above the {pe}")
     print(f"macro models from {args.models}")
-    output = netlist_sim.run(TOOL, sources, bench, "mbist_tb", folder, args.timeout)
+    image = netlist_sim.compile_bench(TOOL, sources, bench, "mbist_tb", folder, args.timeout)
 
+    # Netlist registers without reset start random or all ones, as in gatesim, because an unknown start
+    # makes reconvergent logic read X where the function is known. A result that depends on the start fails.
+    netlist = args.netlist or args.pe_netlist
+    starts = args.starts if netlist else ["x"]
+    problems = []
+    results = {}
+    for start in starts:
+        plusargs = [] if start == "x" else ["+start_ones"] if start == "ones" else [f"+start_seed={int(start)}"]
+        log_name = f"simulation_{start}.log"
+        output = netlist_sim.simulate(TOOL, image, folder, args.timeout, plusargs, log_name)
+        cycles, status, found = judge(output, folder / log_name)
+        results[start] = (cycles, status)
+        problems += [f"{problem} (start {start})" for problem in found]
+    if len(set(results.values())) > 1:
+        problems.append("the result depends on the start: " +
+                        ", ".join(f"{start} {cycles} cycles" for start, (cycles, _) in results.items()))
+    for problem in problems:
+        print(f"FAIL {problem}")
+    if problems:
+        netlist_sim.fail(TOOL, f"{len(problems)} problems")
+    cycles = next(iter(results.values()))[0]
+    print(f"{TOOL}: PASS {MACROS} macros in {cycles} core cycles from starts {', '.join(starts)}")
+
+
+def judge(output, log):
+    """Core cycles, final status and problems of one run."""
     values = dict(re.findall(r"^(IR_CAPTURE|START|DONE_SEEN|STATUS) (\S+)", output, flags=re.M))
     polls = re.findall(r"^POLL (\S+)", output, flags=re.M)
     if "STATUS" not in values or not polls:
-        netlist_sim.fail(TOOL, f"no status read, see {folder / 'simulation.log'}")
+        netlist_sim.fail(TOOL, f"no status read, see {log}")
     status = values["STATUS"]
     problems = []
     if values["IR_CAPTURE"] != "0101":
@@ -175,18 +203,14 @@ def main():
     if fails:
         problems.append(f"{len(fails)} of {MACROS} macros fail or read unknown: {', '.join(fails[:8])}")
     cycles = int(values["DONE_SEEN"]) - int(values["START"])
-    print(f"status {status[:-3]} {status[-3:]} after {len(polls)} polls")
+    print(f"{log.name}: status {status[:-3]} {status[-3:]} after {len(polls)} polls")
     if polls[-1][-2] != "1":
         problems.append(f"done not read in {len(polls)} polls over {cycles} core cycles")
     else:
-        print(f"mbist_cycles {cycles} (request at Update-DR to the Capture-DR that first reads done)")
+        print(f"{log.name}: mbist_cycles {cycles} (request at Update-DR to the Capture-DR that first reads done)")
         if cycles >= CYCLE_LIMIT:
             problems.append(f"{cycles} core cycles, limit {CYCLE_LIMIT}")
-    for problem in problems:
-        print(f"FAIL {problem}")
-    if problems:
-        netlist_sim.fail(TOOL, f"{len(problems)} problems")
-    print(f"{TOOL}: PASS {MACROS} macros in {cycles} core cycles")
+    return cycles, status, problems
 
 
 if __name__ == "__main__":

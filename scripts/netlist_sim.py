@@ -13,6 +13,8 @@ KIT_FILES = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020
 
 # The kit's flops and latches switch in zero time. Behind a clock tree of zero-delay buffers a flop
 # would then see its neighbour's new Q in the same edge, so every register output gets 10 ps.
+# With +start_seed=N or +start_ones, every register takes a random bit (or a one) at its first clock
+# edge instead of D. Without them it starts unknown, as before.
 REGISTER_CELLS = re.compile(r"^(SDF|DFF|DHL|DLL|DLH)")
 CELL_NAME = re.compile(r"\b(\w+?)_ASAP7_75t_(R|L|SL)\b")
 Q_DELAY_NS = 0.01
@@ -64,6 +66,29 @@ def prepare_netlist(tool, source, folder):
     return target, used
 
 
+START_VALUE = """    reg start_active;
+    reg start_value;
+    integer start_seed;
+    integer draw;
+    integer index;
+    initial begin
+        start_active = 1'b0;
+        start_value = 1'b0;
+        if ($test$plusargs("start_ones")) begin
+            start_active = 1'b1;
+            start_value = 1'b1;
+        end else if ($value$plusargs("start_seed=%d", start_seed)) begin
+            for (index = 0; index < start_seed; index = index + 1)
+                draw = $random;
+            start_active = 1'b1;
+            start_value = draw[31];
+        end
+    end
+    always @(posedge {clock})
+        start_active <= #{delay} 1'b0;
+    wire D_cell = start_active ? start_value : D;"""
+
+
 def register_wrappers(tool, used, folder):
     cells = kit_ports()
     lines = [f"// Registers with {Q_DELAY_NS} ns of Q delay over the kit's models, written by scripts/netlist_sim.py",
@@ -79,7 +104,11 @@ def register_wrappers(tool, used, folder):
             if is_output:
                 lines.append(f"    wire {name}_cell;")
                 lines.append(f"    assign #{Q_DELAY_NS} {name} = {name}_cell;")
-        connections = ", ".join(f".{name}({name}_cell)" if is_output else f".{name}({name})" for name, is_output in ports)
+        clock = "CLK" if any(name == "CLK" for name, _ in ports) else None
+        if clock and any(name == "D" for name, _ in ports):
+            lines += START_VALUE.format(clock=clock, delay=Q_DELAY_NS / 2).splitlines()
+        connections = ", ".join(f".{name}({name}_cell)" if is_output else
+                                f".D(D_cell)" if name == "D" and clock else f".{name}({name})" for name, is_output in ports)
         lines.append(f"    {kit_name} u_cell ({connections});")
         lines.append("endmodule")
     path = Path(folder) / "register_wrappers.v"
@@ -155,8 +184,8 @@ def harness(ports, top, instance="dut"):
     return "\n".join(lines)
 
 
-def run(tool, sources, testbench, top, folder, timeout, plusargs=()):
-    """Compile with Icarus and run; returns the simulation's output. A crash or time-out fails."""
+def compile_bench(tool, sources, testbench, top, folder, timeout):
+    """Compile with Icarus; returns the image. A failed compile or a time-out fails."""
     folder = Path(folder).resolve()
     image = folder / f"{top}.vvp"
     command = ["iverilog", "-g2012", "-o", str(image), "-s", top, str(testbench)] + [str(path) for path in sources]
@@ -172,12 +201,24 @@ def run(tool, sources, testbench, top, folder, timeout, plusargs=()):
     if result.returncode != 0:
         errors = [line for line in (result.stdout + result.stderr).splitlines() if "error" in line.lower()]
         fail(tool, f"compile failed, see {log}: {(errors or ['?'])[0]}")
+    return image
+
+
+def simulate(tool, image, folder, timeout, plusargs=(), log_name="simulation.log"):
+    """Run a compiled image; returns the simulation's output. A crash or time-out fails."""
+    folder = Path(folder).resolve()
     try:
         result = subprocess.run(["vvp", "-n", str(image), *plusargs], capture_output=True, text=True,
                                 timeout=timeout, cwd=folder)
     except subprocess.TimeoutExpired:
         fail(tool, f"simulation ran past {timeout} s")
-    (folder / "simulation.log").write_text(result.stdout + result.stderr)
+    (folder / log_name).write_text(result.stdout + result.stderr)
     if result.returncode != 0:
-        fail(tool, f"simulation exited with {result.returncode}, see {folder / 'simulation.log'}")
+        fail(tool, f"simulation exited with {result.returncode}, see {folder / log_name}")
     return result.stdout
+
+
+def run(tool, sources, testbench, top, folder, timeout, plusargs=()):
+    """Compile with Icarus and run; returns the simulation's output. A crash or time-out fails."""
+    image = compile_bench(tool, sources, testbench, top, folder, timeout)
+    return simulate(tool, image, folder, timeout, plusargs)
