@@ -127,5 +127,6 @@ clean::
 
 -include flow/pe/backend.mk
 -include flow/strip/strip.mk
+-include flow/strip/backend.mk
 -include flow/ci.mk
 -include flow/model.mk

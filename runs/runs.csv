@@ -13,3 +13,13 @@ strip_place_1,strip,place,119.9,0,13.7,,,2072.3,12093,stand-in PE 70 x 128 um; p
 strip_place_2,strip,place,43.5,0,39.0,0,,2080.2,12169,PE abstract 83 x 142 um; core 769.9 x 153.9 um; global route check only; scan not stitched
 strip_place_3,strip,place,43.0,0,39.0,,,2081.2,12156,PE views with clk at the north middle; repair_timing -setup_margin 30 (without: -0.5 ps on scan_en into the TAP); scan not stitched
 strip_place_4,strip,place,136.0,0,39.2,,,2085.1,12171,PE views of pe_place_5 (75.0 x 129.5 um); core 706 x 141.5 um; scan not stitched
+pe_route_1,pe,cts,1.5,0,1.8,,,3717.8,25883,83 x 142 um placement at depth 17; SS setup and FF hold; 1491 hold buffers; 575 clock buffers; SRAM clocks on ungated leaves
+pe_route_1,pe,grt,5.6,0,5.0,0,,3726.8,25999,adjustment 0.25; 3 extra iterations; 2 slew misses left (repair_design added after timing repair)
+pe_route_1,pe,route,,,,,10716,,,detailed route stopped after iteration 0 (18.7 min on 4 threads); threads given to the final placement
+pe_route_2,pe,cts,9.1,0,-1.7,,,3714.6,25951,75.0 x 129.5 um placement (pe_place_5); SS and FF; 1524 hold buffers; hold lost in legalization
+pe_route_2,pe,grt,5.9,0,5.0,0,,3722.9,26064,adjustment M2 0.5 M3 0.35 M4-M6 0.15; 2 extra iterations; 113 hold buffers
+pe_route_2,pe,route,,,,0,0,3722.9,26064,9 router iterations (8910 1223 869 27 3 2 1 1 0); 79 min on 4 threads; no antenna rules in the kit
+pe_route_2,pe,final,7.3,0,0.3,0,0,3722.9,26064,extracted (kit rules) at SS and FF in one session; hold at FF +0.3 ps
+strip_route_1,strip,cts,7.6,0,0.9,,,,,PE origins off the M4/M5 track grid; stitch 4 chains of 8458 to 8441; own clk trunk; 4392 hold buffers on the placed PE view; route stopped at pin access (DRT-0073)
+strip_route_2,strip,route,14.5,0,-39.6,0,0,2530.0,17035,PEs on a 0.432 um grid (gaps 11.832 um); global route on the placed PE view after repair; gate opened to 80 ps; 4 router iterations (1771 159 97 0); 33 min on 4 threads
+strip_route_2,strip,final,-43.3,-209.0,-39.7,0,0,2530.0,17035,extracted (kit rules) with the placed PE view; 318 slews over 320 ps; with the routed PE views sign-off setup +0.4 ps and hold -16.1 ps (116 scan endpoints at TT and FF)

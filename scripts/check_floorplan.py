@@ -410,6 +410,11 @@ def next_links(net, depth=0):
         elif is_scan_flop(inst):
             if pin == "SI":
                 found.append(("flop", inst, pin))
+        elif pin == "A2" and "scan_mux" in inst.getName():
+            # scan mux in front of an asynchronous-reset flop, which has no scan twin
+            for sink in inst.findITerm("Y").getNet().getITerms():
+                if sink.getMTerm().getName() == "D" and sink.getInst().getMaster().getName().startswith("DFFASR"):
+                    found.append(("flop", sink.getInst(), "D"))
         elif depth < 8 and re.match(r"(BUF|INV|HB|DLL)", inst.getMaster().getName()):
             for output in inst.getITerms():
                 if output.isOutputSignal() and output.getNet() is not None:
@@ -498,8 +503,9 @@ def check_scan(result, level, block, chains, pe_lengths=None, map_path=None):
     if problems:
         result.miss(level, "scan", f"{len(problems)} of {chains} chains absent or broken, e.g. {problems[0]}")
         return lengths
-    if len(on_chain) < len(flops):
-        result.miss(level, "scan", f"{len(flops) - len(on_chain)} of {len(flops)} scan flops are on no chain")
+    missing = [inst for inst in flops if inst.getName() not in on_chain]
+    if missing:
+        result.miss(level, "scan", f"{len(missing)} of {len(flops)} scan flops are on no chain, e.g. {missing[0].getName()}")
     mean = sum(lengths.values()) / chains
     spread = max(abs(length - mean) for length in lengths.values()) / mean * 100.0 if mean else 100.0
     text = f"{chains} chains of {', '.join(str(lengths[c]) for c in range(chains))} flops, " \

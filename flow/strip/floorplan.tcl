@@ -32,8 +32,15 @@ set pe [$db findMaster $strip_pe_master]
 set pe_w [$pe getWidth]
 set pe_h [$pe getHeight]
 
-set west [snap_down [um $strip_west_um] $site_w]
-set pitch_x [snap_down [expr {$pe_w + [um $strip_gap_um]}] $site_w]
+# The PEs' origins sit on a common grid of the site and the M4 and M5 tracks,
+# so that every PE's pins land on the top's tracks as they do on its own.
+proc gcd {a b} {
+  return [expr {$b == 0 ? $a : [gcd $b [expr {$a % $b}]]}]
+}
+set track [[[ord::get_db_tech] findLayer M5] getPitch]
+set pe_grid [expr {$site_w * $track / [gcd $site_w $track]}]
+set west [expr {[snap_down [expr {[um $strip_die_margin_um] + [um $strip_west_um]}] $pe_grid] - [um $strip_die_margin_um]}]
+set pitch_x [snap_down [expr {$pe_w + [um $strip_gap_um]}] $pe_grid]
 set gap [expr {$pitch_x - $pe_w}]
 set core_w [snap_down [expr {$west + ($strip_pe_count - 1) * $pitch_x + $pe_w + [um $strip_east_um]}] $site_w]
 set core_h [snap_down [expr {$pe_h + [um $strip_north_um]}] $row_h]
@@ -52,8 +59,8 @@ initialize_floorplan -site asap7sc7p5t \
                    [expr {$core_x1 / double($dbu)}] [expr {$core_y1 / double($dbu)}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
-# PEs west to east, flush with the south edge of the core
-set pe_y $core_y0
+# PEs west to east, at the south edge of the core on the track grid
+set pe_y [expr {(($core_y0 + $track - 1) / $track) * $track}]
 set pe_top [expr {$pe_y + $pe_h}]
 for {set k 0} {$k < $strip_pe_count} {incr k} {
   set inst [$block findInst u_pe$k]
