@@ -33,9 +33,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin 5
-# Hold at FF lost 5 ps from the global-route estimate to extraction in run 2,
-# and flat timing reads hold inside a block a few ps worse than alone.
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 5
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt

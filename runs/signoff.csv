@@ -1,0 +1,17 @@
+name,figure,value
+pe,bench_issue_rate,1
+pe,bench_mbist_cycles,2770
+pe,bench_window_end_ns,23735
+pe,bench_window_start_ns,22975
+pe,cell_area_um2,3678.97
+pe,core_area_um2,9256.96
+pe,die_area_um2,9712.5
+pe,excepted_endpoints,0
+pe,exceptions,6
+pe,hold_slack_ns,0.000319
+pe,period_ns,1.25
+pe,power_mw,18.7719
+pe,setup_slack_ns,0.011197
+pe,synth_cells,24009
+pe,timed_endpoints,36109
+pe,wire_length_um,197026
