@@ -130,3 +130,4 @@ clean::
 -include flow/strip/backend.mk
 -include flow/ci.mk
 -include flow/model.mk
+-include flow/signoff.mk

@@ -11,18 +11,20 @@ check-floorplan-pe:
 # Own checks of the targets that sign-off does not measure
 .PHONY: check-scan-pe check-scan-strip check-x-reset check-mbist check-cells checks-selftest
 
+CHECK_PE_NETLIST ?= $(PE_BUILD)/place.v
+
 check-scan-pe:
-	scripts/scan_shift_sim.py --level pe --netlist $(PE_BUILD)/place.v --chain-map $(PE_BUILD)/scan_chains.txt --build build/checks/scan_pe
+	scripts/scan_shift_sim.py --level pe --netlist $(CHECK_PE_NETLIST) --chain-map $(PE_BUILD)/scan_chains.txt --build build/checks/scan_pe
 
 check-scan-strip:
 	scripts/scan_shift_sim.py --level strip --netlist $(STRIP_BUILD)/final.v --pe-netlist $(PE_BUILD)/final.v --build build/checks/scan_strip
 
 check-x-reset:
 	scripts/x_after_reset.py --build build/checks/x_after_reset
-	scripts/x_after_reset.py --pe-netlist $(PE_BUILD)/place.v --build build/checks/x_after_reset_pe
+	scripts/x_after_reset.py --pe-netlist $(CHECK_PE_NETLIST) --build build/checks/x_after_reset_pe
 
 check-mbist:
-	scripts/mbist_netlist_sim.py --pe-netlist $(PE_BUILD)/place.v --build build/checks/mbist
+	scripts/mbist_netlist_sim.py $(CHECK_STRIP_NETLIST) --pe-netlist $(CHECK_PE_NETLIST) --build build/checks/mbist
 
 check-cells:
 	$(STRIP_OPENROAD) -python scripts/count_cells.py --pe $(PE_BUILD)/place.odb --pe-chains $(PE_BUILD)/scan_chains.txt \

@@ -10,7 +10,7 @@ two memory stream ports, an AHB-Lite slave that loads the pools, an IEEE
 1149.1 TAP and the MBIST controller for the 32 SRAM macros. Every flop is
 scanned.
 
-![Placed strip](runs/strip_place.png)
+![Routed strip](runs/strip_route.png)
 
 The design is specified in doc/plan.rst and doc/interface.rst, and the
 review findings with their tests are in doc/design_review.rst. Budgets and
@@ -18,28 +18,32 @@ constraints are derived in doc/timing.rst.
 
 ## Status
 
-The design is not signed off. Both levels are placed at full size from
-committed scripts. The PE's clock tree, routing and GDS stages exist and are
-being brought up, and no full `signoff run` has been made at either level.
+As of the commit that adds this text, the PE signs off: a whole
+`signoff run signoff/pe.toml` gives SIGNOFF PASS on the routed PE
+(runs/pe_signoff_1.rst). The strip does not sign off yet. It is stitched,
+clock-tree built, routed and streamed to a GDS (runs/strip_route_2.rst), but
+that run used the placed PE's views, and sign-off with the routed PE's views
+found hold misses of up to 16 ps at FF, slew misses and clock nets named like
+their buffers. The RTL is not frozen yet.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Setup at SS, 1.25 ns, OCV and uncertainty, placed PE | WNS +0.5 ps | runs/pe_place_5.rst |
-| Setup at SS, placed strip (PE Liberty model) | WNS +136.0 ps | runs/strip_place_4.rst |
-| Hold at SS and FF | not measured with a clock tree yet | |
-| SLVT at most 28% of cells | PE 20.6%; strip not measured | runs/pe_place_5.rst |
-| Static IR drop within 3% at 1.25 times peak power | not measured | |
-| Eight chains a PE within 2% of their mean | 466 to 467 flops, 0.1% | runs/pe_place_5.rst |
-| Four strip chains within 2% of their mean | not stitched in the committed flow | |
-| MBIST, 32 macros in under 10,000 core cycles | 2,784 cycles on RTL | bench run `test=mbist` |
-| Issue rate 1.0 in every PE in the workload | 1.0 on RTL | bench run `test=workload` |
-| Cells, about 24,000 a PE | 23,842 placed | runs/pe_pool_depth.rst |
-| Cells, about 15,000 in the top | 12,171 placed | runs/strip_place_4.rst |
-| Outline from 54% PE utilization, channels at most 12 um | PE 75.0 x 129.5 um at 54.0%, strip 706 x 141.5 um | runs/pe_floorplan.rst |
+| Setup at SS, 1.25 ns, OCV and uncertainty, every mode, PE | +11.2 ps (routed, extracted) | runs/pe_signoff_1.rst |
+| Hold at SS and FF, every mode, PE | +0.3 ps at FF, +8.9 ps at SS | runs/pe_signoff_1.rst |
+| Setup and hold, strip | setup +0.4 ps, hold -16.1 ps at FF (routed on the placed PE view) | runs/strip_route_2.rst |
+| SLVT at most 28% of cells | PE 20.6% (placed); strip 0% (placed) | runs/pe_place_5.rst, scripts/count_cells.py |
+| Static IR drop, 0.5% PE and 1.9% top at peak workload | PE 0.42%; strip not measured | runs/pe_signoff_1.rst |
+| Eight chains a PE within 2% of their mean | 466 to 467 flops, shift simulation passes on the final netlist | runs/pe_signoff_1.rst |
+| Four strip chains within 2% of their mean | 8,441 to 8,460 flops, 0.12% (chain map); shift simulation not run | runs/strip_route_2.rst |
+| MBIST, 32 macros in under 10,000 core cycles | 2,770 cycles on RTL and on the final PE netlist | bench `test=mbist`, gatesim |
+| Issue rate 1.0 in every PE in the workload | 1.0 on RTL and on the final PE netlist | bench `test=workload` |
+| Cells, about 24,000 a PE | 23,842 placed, 26,064 routed | runs/pe_pool_depth.rst |
+| Cells, about 15,000 in the top | 12,171 placed, 17,035 routed | runs/strip_route_2.rst |
+| PE at 54% utilization, channels at most 12 um | PE 75.0 x 129.5 um at 54.0% placed; strip core 704.8 x 141.5 um, gaps 11.8 um | runs/pe_floorplan.rst, runs/strip_route_2.rst |
 
-Figures from placement use placement parasitics and ideal clocks, and every
-path through an SRAM rests on its typical-only view, so they are estimates.
-Open items stand in signoff/pending.
+Figures through an SRAM rest on its typical-only view with a 10% derate,
+so they are estimates. The power figure of the PE (18.8 mW) comes from the
+workload run on the final netlist.
 
 ## Tools
 
@@ -87,6 +91,10 @@ It ends with a line `N passed, N failed`.
 | `make pe` | PE synthesized, floorplanned, scanned, gridded and placed in build/pe/ |
 | `make pe-views` | the placed PE's LEF abstract and Liberty models |
 | `make strip` | the strip through placement in build/strip/ |
+| `make pe-finish pe-final-views` | the routed PE, its GDS and hand-off views |
+| `make strip-gds` | the routed strip and its GDS |
+| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at each level, our own checks on the final netlists and flat timing |
+| `make views` | the hand-off views of both levels in build/handoff/ |
 | `make check-floorplan` | floorplan and scan targets of both levels |
 | `make model` | the Murphi models of the credit link and the AHB bridge |
 | `make ci` | the CI steps |
