@@ -21,24 +21,28 @@ constraints are derived in doc/timing.rst.
 As of the commit that adds this text, the PE signs off: a whole
 `signoff run signoff/pe.toml` gives SIGNOFF PASS on the routed PE
 (runs/pe_signoff_1.rst). The strip does not sign off yet. It is stitched,
-clock-tree built, routed and streamed to a GDS (runs/strip_route_2.rst), but
-that run used the placed PE's views, and sign-off with the routed PE's views
-found hold misses of up to 16 ps at FF, slew misses and clock nets named like
-their buffers. The RTL is not frozen yet.
+clock-tree built, routed on the routed PE's views and streamed to a GDS with
+the PE's GDS merged (runs/strip_route_3.rst). Its whole sign-off run passes
+bench, gatesim, coverage, size, structure, placement, grid, routing, macros,
+power, parasitics, corners, constrained and sdc, and fails hold at FF, slew,
+clock-pin slew, IR (sources off the straps), well taps in the channels,
+unlisted scan crossings, equivalence of the rewired PE scan pins and four
+unused exceptions. Each miss stands in signoff/pending with its figure. The
+RTL is not frozen yet.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
 | Setup at SS, 1.25 ns, OCV and uncertainty, every mode, PE | +11.2 ps (routed, extracted) | runs/pe_signoff_1.rst |
 | Hold at SS and FF, every mode, PE | +0.3 ps at FF, +8.9 ps at SS | runs/pe_signoff_1.rst |
-| Setup and hold, strip | setup +0.4 ps, hold -16.1 ps at FF (routed on the placed PE view) | runs/strip_route_2.rst |
+| Setup and hold, strip | setup met at every corner, hold -20.6 ps at FF on the memory stream inputs | runs/strip_route_3.rst |
 | SLVT at most 28% of cells | PE 20.6% (placed); strip 0% (placed) | runs/pe_place_5.rst, scripts/count_cells.py |
 | Static IR drop, 0.5% PE and 1.9% top at peak workload | PE 0.42%; strip not measured | runs/pe_signoff_1.rst |
 | Eight chains a PE within 2% of their mean | 466 to 467 flops, shift simulation passes on the final netlist | runs/pe_signoff_1.rst |
 | Four strip chains within 2% of their mean | 8,441 to 8,460 flops, 0.12% (chain map); shift simulation not run | runs/strip_route_2.rst |
-| MBIST, 32 macros in under 10,000 core cycles | 2,770 cycles on RTL and on the final PE netlist | bench `test=mbist`, gatesim |
+| MBIST, 32 macros in under 10,000 core cycles | 2,770 cycles on RTL; passes on the final netlists of both levels in gatesim; 2,784 in our own check on the final PE netlist | bench `test=mbist`, scripts/mbist_netlist_sim.py |
 | Issue rate 1.0 in every PE in the workload | 1.0 on RTL and on the final PE netlist | bench `test=workload` |
 | Cells, about 24,000 a PE | 23,842 placed, 26,064 routed | runs/pe_pool_depth.rst |
-| Cells, about 15,000 in the top | 12,171 placed, 17,035 routed | runs/strip_route_2.rst |
+| Cells, about 15,000 in the top | 12,171 placed | runs/strip_place_4.rst |
 | PE at 54% utilization, channels at most 12 um | PE 75.0 x 129.5 um at 54.0% placed; strip core 704.8 x 141.5 um, gaps 11.8 um | runs/pe_floorplan.rst, runs/strip_route_2.rst |
 
 Figures through an SRAM rest on its typical-only view with a 10% derate,
