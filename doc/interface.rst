@@ -225,24 +225,40 @@ empties it.
 Where requests meet
 -------------------
 
-===============================================  ======================================================
-Case                                             Outcome
-===============================================  ======================================================
-AHB access to SPAD, FIELD or GUARD of a running PE   ERROR; the PE's pipeline is not disturbed
-AHB write to CTRL of a running PE                takes effect at once; clearing run halts issue from the next cycle, and the instructions in flight finish
-AHB read of CYCLES or ISSUED while counting      the value in some cycle of the access; stop counting first to read a pair
-AHB access while MBIST runs                      ERROR, for every PE register
-MBIST request while a PE runs                    refused: status bit 2 set, no test
-MBIST request while an AHB access is on the core side  the test starts after that access is answered
-AHB access during a core reset                   ERROR
-Core reset while an access waits                 ERROR for that access, which may have taken effect if the core side finished it just before the reset
-AHB reset while an access is on the core side    the core side finishes it and drops the answer; the first new access waits until then
-TAP reset while MBIST runs                       the test runs on; status is read again after the reset
-Two instructions dequeue one queue back to back  the second takes the next entry (the effective head); each token is dequeued once
-A token arrives while an instruction dequeues    both take effect; the new token is seen by T in the next cycle
-An instruction writes an output queue that sends in the same cycle   both take effect; occupancy counts the token until the next cycle
-T predicate update and datapath predicate write  cannot meet on one bit: readiness waits for the datapath write
-===============================================  ======================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - AHB access to SPAD, FIELD or GUARD of a running PE
+     - ERROR; the PE's pipeline is not disturbed
+   * - AHB write to CTRL of a running PE
+     - takes effect at once; clearing run halts issue from the next cycle, and the instructions in flight finish
+   * - AHB read of CYCLES or ISSUED while counting
+     - the value in some cycle of the access; stop counting first to read a pair
+   * - AHB access while MBIST runs
+     - ERROR, for every PE register
+   * - MBIST request while a PE runs
+     - refused: status bit 2 set, no test
+   * - MBIST request while an AHB access is on the core side
+     - the test starts after that access is answered
+   * - AHB access during a core reset
+     - ERROR
+   * - Core reset while an access waits
+     - ERROR for that access, which may have taken effect if the core side finished it just before the reset
+   * - AHB reset while an access is on the core side
+     - the core side finishes it and drops the answer; the first new access waits until then
+   * - TAP reset while MBIST runs
+     - the test runs on; status is read again after the reset
+   * - Two instructions dequeue one queue back to back
+     - the second takes the next entry (the effective head); each token is dequeued once
+   * - A token arrives while an instruction dequeues
+     - both take effect; the new token is seen by T in the next cycle
+   * - An instruction writes an output queue that sends in the same cycle
+     - both take effect; occupancy counts the token until the next cycle
+   * - T predicate update and datapath predicate write
+     - cannot meet on one bit: readiness waits for the datapath write
 
 Internal ports of a PE
 ----------------------
@@ -277,5 +293,6 @@ Port                             Dir  Function
 ``mbist_clear``                  in   clear the fail flags
 ``mbist_fail[3:0]``              out  sticky fail flags, macro m in bit m
 ``scan_en``, ``test_mode``       in   test controls
-``scan_in[7:0]``, ``scan_out[7:0]``  --  chain ends
+``scan_in[7:0]``                 in   chain inputs
+``scan_out[7:0]``                out  chain outputs
 ===============================  ===  ===============================================

@@ -39,17 +39,17 @@ Cells                                     about 24,000 a PE and 15,000 in the to
 Architectural state of a PE
 ---------------------------
 
-===================  ==========================================================
-State                Contents
-===================  ==========================================================
-``r0`` to ``r7``     eight 64-bit registers, each two 32-bit lanes (lane 0 is bits 31:0)
-``p0`` to ``p7``     eight predicate bits
-``in0`` to ``in3``   input queues, two entries of 66 bits (tag in bits 65:64, data in 63:0)
-``out0`` to ``out3`` output queues, two entries of 66 bits
-scratchpad           4 KB, 512 words of 64 bits in two 256x64 banks (bank = word address bit 0)
-pool                 ``POOL_DEPTH`` instructions (17), index 0 has the highest priority
-CTRL, counters       run and count-enable bits, cycle and issue counters
-===================  ==========================================================
+=====================  ==========================================================
+State                  Contents
+=====================  ==========================================================
+``r0`` to ``r7``       eight 64-bit registers, each two 32-bit lanes (lane 0 is bits 31:0)
+``p0`` to ``p7``       eight predicate bits
+``in0`` to ``in3``     input queues, two entries of 66 bits (tag in bits 65:64, data in 63:0)
+``out0`` to ``out3``   output queues, two entries of 66 bits
+scratchpad             4 KB, 512 words of 64 bits in two 256x64 banks (bank = word address bit 0)
+pool                   ``POOL_DEPTH`` instructions (17), index 0 has the highest priority
+CTRL, counters         run and count-enable bits, cycle and issue counters
+=====================  ==========================================================
 
 Every register, predicate, queue and counter is cleared by the core reset.
 The pool and the scratchpad are not cleared by any reset.

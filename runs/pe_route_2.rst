@@ -67,7 +67,7 @@ nothing), both supply grids and extraction by the kit's rules followed. The
 final figures come from that extraction, with both corners in one session.
 
 =====================================  ===========  ===========  ===========  ===========
-75.0 x 129.5 um, SS and FF             placed       tree         global route final
+75.0 x 129.5 um, SS and FF             placed       tree         glob. route  final
 =====================================  ===========  ===========  ===========  ===========
 Setup WNS at SS (ps)                   +0.5         +9.1         +5.9         +7.3
 Setup TNS at SS (ps)                   0            0            0            0
