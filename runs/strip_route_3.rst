@@ -35,3 +35,9 @@ the port budget counts from, and hold repair after global route was held
 back by the regions (runs/strip_route_2.rst). They are the work of a hold
 ECO on the routed database, which is not written yet. The PE was not rebuilt
 for this run, and the strip's GDS merges the PE's signed-off GDS.
+
+Our own shift simulation (``scripts/scan_shift_sim.py --level strip``) on the
+final strip netlist with the final PE netlist below it shifted a pattern
+through all four chains and read it back intact::
+
+    scan_shift_sim: PASS 4 chains, lengths 8460, 8457, 8446, 8441

@@ -38,7 +38,7 @@ RTL is not frozen yet.
 | SLVT at most 28% of cells | PE 20.6% (placed); strip 0% (placed) | runs/pe_place_5.rst, scripts/count_cells.py |
 | Static IR drop, 0.5% PE and 1.9% top at peak workload | PE 0.42%; strip not measured | runs/pe_signoff_1.rst |
 | Eight chains a PE within 2% of their mean | 466 to 467 flops, shift simulation passes on the final netlist | runs/pe_signoff_1.rst |
-| Four strip chains within 2% of their mean | 8,441 to 8,460 flops, 0.12% (chain map); shift simulation not run | runs/strip_route_2.rst |
+| Four strip chains within 2% of their mean | 8,441 to 8,460 flops, 0.12%; shift simulation passes on the final netlists of both levels | runs/strip_route_3.rst, scripts/scan_shift_sim.py |
 | MBIST, 32 macros in under 10,000 core cycles | 2,770 cycles on RTL; passes on the final netlists of both levels in gatesim; 2,784 in our own check on the final PE netlist | bench `test=mbist`, scripts/mbist_netlist_sim.py |
 | Issue rate 1.0 in every PE in the workload | 1.0 on RTL and on the final PE netlist | bench `test=workload` |
 | Cells, about 24,000 a PE | 23,842 placed, 26,064 routed | runs/pe_pool_depth.rst |
