@@ -23,8 +23,9 @@ As of the commit that adds this text, the PE signs off: a whole
 (runs/pe_signoff_1.rst). The strip does not sign off yet. It is stitched,
 clock-tree built, routed on the routed PE's views and streamed to a GDS with
 the PE's GDS merged (runs/strip_route_3.rst). Its whole sign-off run passes
-bench, gatesim, coverage, size, structure, placement, grid, routing, macros,
-power, parasitics, corners, constrained and sdc, and fails hold at FF, slew,
+bench, gatesim, coverage, mutants, size, structure, placement, grid,
+routing, macros, power, parasitics, corners, constrained, sdc, DRC and levels,
+and fails hold at FF, slew,
 clock-pin slew, IR (sources off the straps), well taps in the channels,
 unlisted scan crossings, equivalence of the rewired PE scan pins and four
 unused exceptions. Each miss stands in signoff/pending with its figure. The
@@ -43,7 +44,7 @@ RTL is not frozen yet.
 | Issue rate 1.0 in every PE in the workload | 1.0 on RTL and on the final PE netlist | bench `test=workload` |
 | Cells, about 24,000 a PE | 23,842 placed, 26,064 routed | runs/pe_pool_depth.rst |
 | Cells, about 15,000 in the top | 12,171 placed | runs/strip_place_4.rst |
-| PE at 54% utilization, channels at most 12 um | PE 75.0 x 129.5 um at 54.0% placed; strip core 704.8 x 141.5 um, gaps 11.8 um | runs/pe_floorplan.rst, runs/strip_route_2.rst |
+| PE at 54% utilization, channels at most 12 um | PE die 75.0 x 129.5 um at 54.0% placed; strip die 705.9 x 142.6 um (100,631 um2), gaps 11.8 um | runs/pe_floorplan.rst, runs/strip_route_3.rst |
 
 Figures through an SRAM rest on its typical-only view with a 10% derate,
 so they are estimates. The power figure of the PE (18.8 mW) comes from the
