@@ -479,7 +479,33 @@ the whole length: about 706 x 141.5 um, or 5.0:1. The north channel is the only
 path along the strip for top-level wires, because the PEs block M1 to M6 and
 M7 runs north to south. It carries the clock trunk, ``scan_en``,
 ``test_mode``, the pipelined reset, the configuration and MBIST buses and the
-top chains. The outline is fixed at RTL freeze from the measured area.
+top chains. The outline was fixed at RTL freeze from the measured area.
+
+RTL freeze
+----------
+
+The RTL is frozen as of the commit that adds this section. Its files are
+the same as at the commit that set ``POOL_DEPTH`` to 17, and the first full
+pass of both levels to GDS called for no change to them. The PE signs off
+(runs/pe_signoff_1.rst), and every miss of the strip's run lies in layout,
+constraints or configuration (runs/strip_route_3.rst). A later RTL change
+needs a reason from a report, a review finding or a failing test, and is
+listed here with it.
+
+The outline built from the frozen RTL:
+
+=======  ==================  ==========  =====================================================
+Level    Die (um)            Area (um2)  Basis
+=======  ==================  ==========  =====================================================
+PE       75.000 x 129.500    9,712.5     54.0% utilization after detailed placement of the
+                                         scan netlist (runs/pe_place_5.rst)
+Strip    705.888 x 142.560   100,631     eight PEs with a west column of 11.99 um, seven gaps
+                                         of 11.83 um, an east column of 10.00 um and a north
+                                         channel of 11.94 um (runs/strip_route_3.rst)
+=======  ==================  ==========  =====================================================
+
+The PE's core sits 1.08 um inside its die and the strip's 0.54 um. The
+strip's aspect ratio is 4.95:1.
 
 Power. The PE routes on M1 to M6, with its grid up to M6 and M5 straps over
 the macros' M4 rails. The top routes signals up to M7. M7 straps join the PEs'

@@ -28,8 +28,12 @@ routing, macros, power, parasitics, corners, constrained, sdc, DRC and levels,
 and fails hold at FF, slew,
 clock-pin slew, IR (sources off the straps), well taps in the channels,
 unlisted scan crossings, equivalence of the rewired PE scan pins and four
-unused exceptions. Each miss stands in signoff/pending with its figure. The
-RTL is not frozen yet.
+unused exceptions. Each miss stands in signoff/pending with its figure.
+
+The RTL is frozen as of the commit that adds this paragraph (doc/plan.rst,
+RTL freeze). The outline built from it is a PE of 75.0 x 129.5 um
+(9,712.5 um2) and a strip of 705.9 x 142.6 um (100,631 um2). A later RTL
+change needs a reason from a report, a review finding or a failing test.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
