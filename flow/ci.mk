@@ -9,7 +9,7 @@ check-floorplan-pe:
 	$(CHECK_FLOORPLAN) --pe $(or $(PE_BUILD),build/pe)/place.odb
 
 # Own checks of the targets that sign-off does not measure
-.PHONY: check-scan-pe check-scan-strip check-x-reset check-mbist check-cells checks-selftest
+.PHONY: check-scan-pe check-scan-strip check-x-reset check-mbist check-cells check-wells checks-selftest
 
 CHECK_PE_NETLIST ?= $(PE_BUILD)/place.v
 
@@ -29,6 +29,11 @@ check-mbist:
 check-cells:
 	$(STRIP_OPENROAD) -python scripts/count_cells.py --pe $(PE_BUILD)/place.odb --pe-chains $(PE_BUILD)/scan_chains.txt \
 		--strip $(STRIP_BUILD)/place.odb --strip-chains build/checks/scan_strip/lengths.txt
+
+check-wells:
+	@mkdir -p build/checks/wells
+	$(PYTHON_EXE) scripts/check_wells.py $(STRIP_BUILD)/final.gds strip | tee build/checks/wells/strip.txt
+	$(PYTHON_EXE) scripts/check_wells.py $(PE_BUILD)/final.gds pe | tee build/checks/wells/pe.txt
 
 checks-selftest:
 	scripts/checks_selftest.py

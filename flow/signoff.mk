@@ -19,7 +19,7 @@ signoff-strip: signoff-pe
 signoff-own: signoff-strip
 	$(MAKE) check-scan-pe check-mbist check-x-reset CHECK_PE_NETLIST=$(PE_BUILD)/final.v
 	$(MAKE) check-mbist CHECK_PE_NETLIST=$(PE_BUILD)/final.v CHECK_STRIP_NETLIST="--netlist $(STRIP_BUILD)/final.v"
-	$(MAKE) check-scan-strip check-cells
+	$(MAKE) check-scan-strip check-cells check-wells
 
 # Flat timing through every PE copy, from the sign-off netlists and parasitics
 signoff-flat: signoff-strip

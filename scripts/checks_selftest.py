@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Each of the project's own checks on small good and bad inputs from tests/cases."""
+import os
 import subprocess
 import sys
+import tempfile
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -21,6 +23,7 @@ SCAN = [sys.executable, "scripts/scan_shift_sim.py"]
 SMALL_PE = ["--netlist", f"{CASES_DIR}/scan_shift_pe_small.v"]
 SMALL_MAP = ["--chain-map", f"{CASES_DIR}/scan_shift_pe_small.map"]
 COUNT = OPENROAD + ["scripts/count_cells.py"]
+WELLS = [os.environ.get("PYTHON_EXE", sys.executable), "scripts/check_wells.py"]
 
 # (name, command, expected exit status, line that the output must contain)
 CASES = [
@@ -65,6 +68,14 @@ CASES = [
      "FAIL pe chains: tests/cases/count_cells_pe_small.def:2: unreadable line"),
     ("count cells, missing database", COUNT + ["--strip", "build/checks/none.odb"], 1,
      "FAIL strip cells: no such file build/checks/none.odb"),
+    ("wells, both tapped", WELLS + ["{wells_tapped}", "top"], 0,
+     "check_wells: PASS 2 wells, all tapped"),
+    ("wells, upper well untapped", WELLS + ["{wells_one_tap}", "top"], 1,
+     "check_wells: FAIL 1 of 2 wells reach no tap: 1.000,1.150 um"),
+    ("wells, no tap cell", WELLS + ["{wells_no_tap}", "top"], 1,
+     "check_wells: FAIL no tap cell TAPCELL_ASAP7_75t_* under top"),
+    ("wells, empty file", WELLS + ["{wells_empty}", "top"], 1,
+     "check_wells: FAIL unreadable"),
 ]
 
 
@@ -90,15 +101,49 @@ def make_edits():
     return values, problems
 
 
+def make_layouts(folder):
+    """Two n-wells with a tap in each, in the lower one only, or in neither, and an empty file."""
+    names = ["wells_tapped", "wells_one_tap", "wells_no_tap", "wells_empty"]
+    try:
+        import klayout.db as db
+    except ImportError:
+        return {name: str(Path(folder) / "none.gds") for name in names}, "no klayout module in this Python"
+    values = {}
+    for name, tap_rows in (("tapped", (0, 1000)), ("one_tap", (0,)), ("no_tap", ())):
+        layout = db.Layout()
+        layout.dbu = 0.001
+        top = layout.create_cell("top")
+        tap = layout.create_cell("TAPCELL_ASAP7_75t_R")
+        tap.shapes(layout.layer(11, 0)).insert(db.Box(40, 100, 60, 200))
+        nwell = top.shapes(layout.layer(1, 0))
+        nwell.insert(db.Box(0, 0, 2000, 300))
+        nwell.insert(db.Box(0, 1000, 2000, 1300))
+        for row in tap_rows:
+            top.insert(db.CellInstArray(tap.cell_index(), db.Trans(500, row)))
+        path = Path(folder) / f"wells_{name}.gds"
+        layout.write(str(path))
+        values[f"wells_{name}"] = str(path)
+    empty = Path(folder) / "wells_empty.gds"
+    empty.write_bytes(b"")
+    values["wells_empty"] = str(empty)
+    return values, None
+
+
 def main():
     values, problems = make_edits()
+    layouts = tempfile.TemporaryDirectory()
+    layout_values, layout_problem = make_layouts(layouts.name)
+    values.update(layout_values)
     passed = 0
     failed = len(problems)
     for problem in problems:
         print(f"FAIL edit: {problem}")
+    if layout_problem:
+        print(f"FAIL layouts: {layout_problem}")
+        failed += 1
     for index, (name, command, expected_status, expected_line) in enumerate(CASES):
         command = [part.format(**values) for part in command]
-        if "scripts/count_cells.py" not in command:
+        if not {"scripts/count_cells.py", "scripts/check_wells.py"} & set(command):
             command += ["--build", str(BUILD / f"case{index}")]
         try:
             result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT, timeout=600)
@@ -113,6 +158,7 @@ def main():
             print(f"FAIL {name}: exit {status}, expected exit {expected_status} and '{expected_line}'")
             print("".join(f"     {line}\n" for line in output.splitlines()[-12:]), end="")
             failed += 1
+    layouts.cleanup()
     print(f"{passed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
 
