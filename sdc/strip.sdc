@@ -157,10 +157,9 @@ if {$sdc_mode ne "shift"} {
     set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 }
 if {$sdc_mode eq "shift"} {
-    # The shift clocks are in phase, so every chain step between domains (scan inputs and lockup latches) is timed both ways. The functional crossings end on D pins, which capture nothing while scan_en is high, so only their hold check against the other domain's tree is dropped.
-    set functional_inputs [get_pins -hierarchical */D]
-    set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk] -through $functional_inputs
-    set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk] -through $functional_inputs
-    set_false_path -hold -from [get_clocks tck] -to [get_clocks clk] -through $functional_inputs
-    set_false_path -hold -from [get_clocks clk] -to [get_clocks tck] -through $functional_inputs
+    # The shift clocks are in phase, so every chain step between domains (scan inputs and lockup latches) is timed both ways. The functional crossings end on the D pins of the AHB bridge, the AHB slave and the MBIST request and status synchronizers, which capture nothing while scan_en is high, so only their hold check against the other domain's tree is dropped. The TAP's DFFASRHQNx1 flops take their chain input and scan_en through a mux on D, so their D pins keep every check.
+    set_false_path -hold -from [get_clocks hclk] -to [get_pins {u_west/u_bridge/*/D}]
+    set_false_path -hold -from [get_clocks clk] -to [get_pins {u_west/u_ahb/*/D}]
+    set_false_path -hold -from [get_clocks tck] -to [get_pins {u_west/u_mbist/u_request_sync/first_stage*/D}]
+    set_false_path -hold -from [get_clocks clk] -to [get_pins {u_west/u_tap/status_bit*/first_stage*/D}]
 }

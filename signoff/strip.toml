@@ -97,12 +97,24 @@ scheme = "synchroniser"
 from = ["*u_mbist*busy_q*", "*u_mbist*done_q*", "*u_mbist*refused_q*", "*u_mbist*fail_q*"]
 reason = "MBIST status, each bit into its own two-flop synchronizer on tck; the fail flags stay still once done is set"
 
+# Scan path into PE0
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+to = ["u_pe0.scan_in"]
+reason = "scan path only. Each top chain leaves its last TAP flop through a DLLx1 lockup latch into the head of a PE0 chain, where scan_in reaches only a scan flop's SI pin, which captures only while scan_en is high. In shift tck and clk pulse in phase, and the latch, open while tck is low, holds the previous bit through the high half of the cycle, so the new bit reaches the PE half a cycle after tck rises and is taken on the next clk edge. The step is timed in the shift mode. In func, capture and mbist scan_en is held low and nothing crosses"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and lockup latches are added after the floorplan and the chains are stitched by placement, so the RTL ties the chain outputs low"
+
+[[inserted]]
+hold = { "u_pe*/scan_in" = 0 }
+stage = "layout"
+reason = "the stitch puts top flops and lockup latches in front of every PE scan input, where the RTL wires it to a scan port or to a neighbour's scan_out. Inside the PE each one reaches only the SI pin of a scan flop, which ignores it while scan_en is 0, so the functional comparison holds all 64 pins at 0"
 
 # Allowed structures
 [[allow]]
