@@ -42,6 +42,7 @@
       "+test=workload",
       "+test=resets",
       "+test=mbist",
+      "+test=mbist_fault +mbist_fault=u_pe0.u_field1.u_macro,19,37",
       "+test=links",
       "+test=hazards",
       "+test=ahb",

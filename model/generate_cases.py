@@ -514,6 +514,34 @@ def hazards(path):
                           imm0=0x52, dst=dst_out(3), tag=1, pred_set=bits(4))
     run(pool, dict(start, east_rx1=[(13, 1, 0x5100000051)]))
 
+    # The last slot tests every predicate several cycles after p6 was written by a T update
+    # or from X2, once wanting p6 at 1 and once at 0. The guard store keeps a copy of the
+    # predicates for every eight guards, and the last slot is alone in its group. Slot 6
+    # sends a marker once the last slot has issued.
+    last = POOL_DEPTH - 1
+    for from_datapath in (False, True):
+        for wanted in (1, 0):
+            pool = {0: go_instruction()}
+            if from_datapath:
+                pool[1] = Instruction(pred_care=GO | bits(0), pred_value=GO, src0=src_reg(0),
+                                      src1=src_reg(0), op0=EQ, dst=dst_pred(6),
+                                      pred_set=bits(0))
+            else:
+                pool[1] = Instruction(pred_care=GO | bits(0), pred_value=GO, src0=SRC_IMM,
+                                      imm0=0x61, dst=dst_reg(1), pred_set=bits(0, 6))
+            for step in range(1, 5):
+                pool[1 + step] = Instruction(pred_care=GO | bits(step - 1, step),
+                                             pred_value=GO | bits(step - 1), src0=SRC_IMM,
+                                             imm0=0x10 * step + 1, imm1=step, dst=dst_reg(1 + step),
+                                             pred_set=bits(step))
+            pool[last] = Instruction(pred_care=0xFF,
+                                     pred_value=GO | bits(0, 1, 2, 3, 4) | (wanted << 6),
+                                     src0=src_reg(5), src1=src_reg(4), op0=ADD, op1=ADD,
+                                     dst=dst_out(1), tag=1 + wanted, pred_set=bits(7))
+            pool[6] = Instruction(pred_care=GO | bits(7), pred_value=GO | bits(7), src0=SRC_IMM,
+                                  imm0=0x66, dst=dst_out(1), tag=3, pred_clear=bits(6, 7))
+            run(pool)
+
     script.save(path)
 
 

@@ -1498,6 +1498,106 @@ module strip_tb;
         end
     endtask
 
+    // Macros named by +mbist_fault, by the rule of the memory models: the name ends in the pattern
+    function automatic name_ends_with;
+        input string whole;
+        input string tail;
+        begin
+            name_ends_with = whole == tail
+                || (whole.len() > tail.len()
+                    && whole.substr(whole.len() - tail.len() - 1, whole.len() - 1) == {".", tail});
+        end
+    endfunction
+
+    function automatic string macro_path;
+        input integer macro;
+        begin
+            case (macro)
+                0: macro_path = "u_lsu.u_bank0.u_macro";
+                1: macro_path = "u_lsu.u_bank1.u_macro";
+                2: macro_path = "u_field0.u_macro";
+                default: macro_path = "u_field1.u_macro";
+            endcase
+        end
+    endfunction
+
+    string fault_text;
+    string fault_name;
+    string macro_name;
+    integer macro;
+    reg [34:0] expected_status;
+
+    task run_mbist_fault;
+        begin
+            // Expected fail flags from the stuck bit that the models were given
+            if (!$value$plusargs("mbist_fault=%s", fault_text)) begin
+                $display("BENCH FAIL test mbist_fault needs +mbist_fault=NAME,ADDRESS,BIT");
+                finish_fail;
+            end
+            fault_name = fault_text;
+            for (k = fault_text.len() - 1; k >= 0; k = k - 1)
+                if (fault_text[k] == ",")
+                    fault_name = fault_text.substr(0, k - 1);
+            expected_status = 35'b010;
+            for (pe = 0; pe < 8; pe = pe + 1) begin
+                for (macro = 0; macro < 4; macro = macro + 1) begin
+                    $sformat(macro_name, "strip_tb.dut.u_pe%0d.%0s", pe, macro_path(macro));
+                    if (name_ends_with(macro_name, fault_name)) begin
+                        expected_status[3 + 4 * pe + macro] = 1'b1;
+                        $display("expected to fail: PE%0d macro %0d (%0s)", pe, macro, macro_name);
+                    end
+                end
+            end
+            if (expected_status[34:3] == 32'h0) begin
+                $display("BENCH FAIL +mbist_fault=%0s names no macro of the strip", fault_text);
+                finish_fail;
+            end
+
+            // One test through the TAP, as the mbist run starts it
+            case_number = 1;
+            tap_step(1'b1, 1'b0, response);
+            tap_step(1'b1, 1'b0, response);
+            tap_step(1'b0, 1'b0, response);
+            tap_shift_ir(IR_MBIST_CTRL, ir_captured);
+            tap_shift_dr(64'h1, 1, dr_value);
+            start_cycle = update_cycle;
+            tap_shift_ir(IR_MBIST_STATUS, ir_captured);
+            dr_value = 64'h1;
+            polls = 0;
+            while (dr_value[1] == 1'b0) begin
+                mbist_status(3);
+                if (polls == 0 && dr_value[0] != 1'b1) begin
+                    $display("BENCH FAIL MBIST is not busy after the request: status %b", dr_value[2:0]);
+                    finish_fail;
+                end
+                polls = polls + 1;
+                if (polls > 400) begin
+                    $display("BENCH FAIL MBIST does not finish");
+                    finish_fail;
+                end
+            end
+            $display("MBIST done after %0d core cycles", capture_cycle - start_cycle);
+
+            // Exactly the faulty macros flagged
+            mbist_status(35);
+            $display("MBIST status %h, expected %h", dr_value[34:0], expected_status);
+            if (dr_value[2:0] != 3'b010) begin
+                $display("BENCH FAIL MBIST status bits %b after the test, expected done", dr_value[2:0]);
+                note_fail;
+            end
+            for (pe = 0; pe < 8; pe = pe + 1) begin
+                for (macro = 0; macro < 4; macro = macro + 1) begin
+                    if (dr_value[3 + 4 * pe + macro] != expected_status[3 + 4 * pe + macro]) begin
+                        $display("BENCH FAIL MBIST flags PE%0d macro %0d as %0s, expected %0s", pe, macro,
+                                 dr_value[3 + 4 * pe + macro] ? "failing" : "passing",
+                                 expected_status[3 + 4 * pe + macro] ? "failing" : "passing");
+                        note_fail;
+                    end
+                end
+            end
+        end
+    endtask
+
     task run_ahb;
         begin
             script_file("tests/cases/ahb.hex");
@@ -1601,6 +1701,8 @@ module strip_tb;
             run_resets;
         else if (test_name == "mbist")
             run_mbist;
+        else if (test_name == "mbist_fault")
+            run_mbist_fault;
         else if (test_name == "ahb")
             run_ahb;
         else if (test_name == "hazards")

@@ -12,11 +12,86 @@ module fakeram_32x46 (
 
     reg [45:0] mem [0:31];
 
+    // Stuck bit for the MBIST fault run
+    //
+    // +mbist_fault=NAME,ADDRESS,BIT[,VALUE] makes one bit of one word read as VALUE (0 if
+    // not given) in every macro whose hierarchical name ends in NAME, for example
+    // +mbist_fault=u_pe0.u_field1.u_macro,19,37. Without the plusarg no bit is stuck.
+    reg       fault_on = 1'b0;
+    reg [4:0] fault_address = 5'd0;
+    reg [5:0] fault_bit = 6'd0;
+    reg       fault_value = 1'b0;
+
+    string    fault_text;
+    string    own_name;
+    integer   fault_number [0:2];
+    integer   name_length;
+    integer   field;
+    integer   position;
+    integer   other;
+    reg       malformed;
+    reg       name_match;
+    reg [7:0] character;
+
+    initial begin
+        if ($value$plusargs("mbist_fault=%s", fault_text)) begin
+            // NAME up to the first comma, then up to three decimal numbers
+            fault_number[0] = 0;
+            fault_number[1] = 0;
+            fault_number[2] = 0;
+            name_length = fault_text.len();
+            field = 0;
+            malformed = 1'b0;
+            for (position = 0; position < fault_text.len(); position = position + 1) begin
+                character = fault_text[position];
+                if (character == ",") begin
+                    if (field == 0)
+                        name_length = position;
+                    field = field + 1;
+                end else if (field > 3 || (field > 0 && (character < "0" || character > "9"))) begin
+                    malformed = 1'b1;
+                end else if (field > 0) begin
+                    fault_number[field - 1] = fault_number[field - 1] * 10 + (character - "0");
+                end
+            end
+
+            // Compare from the end, skipping the escapes of flattened netlist names
+            $sformat(own_name, "%m");
+            name_match = name_length > 0;
+            other = own_name.len() - 1;
+            for (position = name_length - 1; position >= 0 && name_match; position = position - 1) begin
+                while (other >= 0 && (own_name[other] == "\\" || own_name[other] == " "))
+                    other = other - 1;
+                if (other < 0 || own_name[other] != fault_text[position])
+                    name_match = 1'b0;
+                other = other - 1;
+            end
+            while (other >= 0 && (own_name[other] == "\\" || own_name[other] == " "))
+                other = other - 1;
+            if (other >= 0 && own_name[other] != ".")
+                name_match = 1'b0;
+
+            if (name_match) begin
+                if (malformed || field < 2 || fault_number[0] > 31 || fault_number[1] > 45 || fault_number[2] > 1) begin
+                    $display("BENCH FAIL +mbist_fault=%0s gives no word and bit of %0s", fault_text, own_name);
+                end else begin
+                    fault_on = 1'b1;
+                    fault_address = fault_number[0];
+                    fault_bit = fault_number[1];
+                    fault_value = fault_number[2];
+                    $display("%0s: bit %0d of word %0d stuck at %0d", own_name, fault_bit, fault_address, fault_value);
+                end
+            end
+        end
+    end
+
     always @(posedge clk) begin
         if (ce_in) begin
             if (we_in)
                 mem[addr_in] <= wd_in;
             rd_out <= mem[addr_in];
+            if (fault_on && addr_in == fault_address)
+                rd_out[fault_bit] <= fault_value;
         end
     end
 
