@@ -25,3 +25,4 @@ strip_route_2,strip,route,14.5,0,-39.6,0,0,2530.0,17035,PEs on a 0.432 um grid (
 strip_route_2,strip,final,-43.3,-209.0,-39.7,0,0,2530.0,17035,extracted (kit rules) with the placed PE view; 318 slews over 320 ps; with the routed PE views sign-off setup +0.4 ps and hold -16.1 ps (116 scan endpoints at TT and FF)
 pe_signoff_1,pe,signoff,11.2,0,0.3,0,0,3679.0,26064,run 2 routed database through the committed finish stage (net names fixed); SIGNOFF PASS; IR 0.42%; 18.8 mW
 strip_route_3,strip,final,6.3,0,-18.3,0,0,,,routed PE views (pe_final); 4 router iterations (3311 471 160 0) in 19 min on 6 threads; FF hold TNS -2222.9 ps on the memory stream inputs and north channel
+pe_rebuild_1,pe,final,7.3,0,0.3,0,0,3722.9,26064,clean clone of b3f849f to GDS and views on 4 threads in 1 h 47 min; every result equal to pe_signoff_1's
