@@ -513,3 +513,11 @@ M6 grid to M8 and M9, fed from bumps on a 50 um pitch. The IR budget of 3% at
 1.25 times peak power is 2.4% at the power of the peak workload; we give 0.5%
 to the PE and 1.9% to the top, since the two add. Each 256x64 macro counts as
 3.0 mW and each 32x46 as 0.6 mW.
+
+The bumps stand in columns 50 um apart, VDD at x = 25 um and then VSS and
+VDD in turn, with pads at y = 20, 70 and 120 um. M8 and M9 carry only
+power, so they are dense. M8 runs east to west in 2 um straps, VDD and VSS
+alternating every 3 um. Under each bump column M9 has a band of five 2 um
+straps of the column's net, 4 um apart, so that the bump's current reaches
+M8 close to the pad. Both layers stop at 2 um straps because pdngen takes
+no wider ones, and at that width the design rules want 1 um between them.

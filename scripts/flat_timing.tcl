@@ -43,3 +43,21 @@ puts "flat $sdc_mode $corner"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+
+# Between registers
+# The port budgets count from the mean clock arrival of every register that
+# the session sees, and flat that mean takes in the PEs' registers too, so
+# port paths read differently here than at the strip alone. Paths between
+# registers, across the PE boundary among them, carry no such reference.
+set registers [all_registers]
+foreach side {max min} {
+    set paths [find_timing_paths -from $registers -to $registers -path_delay $side -group_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+        error "flat_timing: no $side path between registers"
+    }
+    set path [lindex $paths 0]
+    puts [format "flat $sdc_mode $corner between registers %s %.1f ps, %s to %s" $side \
+        [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+}
+report_checks -path_delay min -from $registers -to $registers -group_path_count 3 -format full_clock_expanded

@@ -8,6 +8,9 @@ STRIP_PE_CHAINS       ?= $(or $(PE_BUILD),build/pe)/scan_chains.txt
 STRIP_PE_GDS          ?= $(wildcard $(or $(PE_BUILD),build/pe)/final.gds)
 STRIP_PE_INSERTION_PS ?= $(if $(filter %/pe_ss.lib,$(STRIP_PE_LIB)),0)
 STRIP_ROUTE_SLACK_PS  ?= 20
+STRIP_ECO_CLOCK_SLEW_PS   ?= 60
+STRIP_ECO_SLEW_MARGIN     ?= 10
+STRIP_ECO_HOLD_MARGIN_PS  ?= 10
 
 STRIP_KIT := $(FLOW_HOME)/platforms/asap7
 STRIP_LEFS = $(STRIP_KIT)/lef/asap7_tech_1x_201209.lef \
@@ -16,7 +19,8 @@ STRIP_CELL_GDS = $(foreach vt,$(STRIP_VT),$(STRIP_KIT)/gds/asap7sc7p5t_28_$(subs
 
 STRIP_BE_ENV = $(STRIP_ENV) STRIP_PE_LIB_FF=$(STRIP_PE_LIB_FF) STRIP_PE_CHAINS=$(STRIP_PE_CHAINS) \
 	STRIP_CHAINS=$(STRIP_BUILD)/scan_chains.txt STRIP_PE_INSERTION_PS=$(STRIP_PE_INSERTION_PS) \
-	STRIP_ROUTE_SLACK_PS=$(STRIP_ROUTE_SLACK_PS)
+	STRIP_ROUTE_SLACK_PS=$(STRIP_ROUTE_SLACK_PS) STRIP_ECO_CLOCK_SLEW_PS=$(STRIP_ECO_CLOCK_SLEW_PS) \
+	STRIP_ECO_SLEW_MARGIN=$(STRIP_ECO_SLEW_MARGIN) STRIP_ECO_HOLD_MARGIN_PS=$(STRIP_ECO_HOLD_MARGIN_PS)
 
 # $(call strip_be_stage,NAME,INPUT) runs flow/strip/NAME.tcl in a fresh session
 define strip_be_stage
@@ -26,10 +30,11 @@ define strip_be_stage
 		>$(STRIP_BUILD)/logs/$(1).log 2>&1 || { tail -20 $(STRIP_BUILD)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: strip-stitch strip-cts strip-route strip-finish strip-gds strip-route-image
+.PHONY: strip-stitch strip-cts strip-route strip-eco strip-finish strip-gds strip-route-image
 strip-stitch: $(STRIP_BUILD)/stitch.odb
 strip-cts: $(STRIP_BUILD)/cts.odb
 strip-route: $(STRIP_BUILD)/route.odb
+strip-eco: $(STRIP_BUILD)/eco.odb
 strip-finish: $(STRIP_BUILD)/final.odb
 strip-gds: $(STRIP_BUILD)/final.gds
 
@@ -57,12 +62,21 @@ $(STRIP_STAMPS)/route.sha: $(STRIP_BUILD)/cts.odb strip-FORCE
 $(STRIP_BUILD)/route.odb: $(STRIP_STAMPS)/route.sha
 	$(call strip_be_stage,route,$(STRIP_BUILD)/cts.odb)
 
+# ECO on the routed database: clock-pin slew, slew and hold on extracted parasitics
+$(STRIP_STAMPS)/eco.sha: $(STRIP_BUILD)/route.odb strip-FORCE
+	$(call strip_stamp,$< $(STRIP_SDC) $(STRIP_PE_LIB) $(STRIP_PE_LIB_FF) flow/strip/eco.tcl flow/strip/corners.tcl \
+		flow/strip/legalize.tcl flow/strip/regions.tcl flow/strip/settings.tcl flow/common/asap7_rc.tcl,$(STRIP_VT) \
+		$(STRIP_ECO_CLOCK_SLEW_PS) $(STRIP_ECO_SLEW_MARGIN) $(STRIP_ECO_HOLD_MARGIN_PS))
+
+$(STRIP_BUILD)/eco.odb: $(STRIP_STAMPS)/eco.sha
+	$(call strip_be_stage,eco,$(STRIP_BUILD)/route.odb)
+
 # Fill, final files and parasitics
-$(STRIP_STAMPS)/finish.sha: $(STRIP_BUILD)/route.odb strip-FORCE
+$(STRIP_STAMPS)/finish.sha: $(STRIP_BUILD)/eco.odb strip-FORCE
 	$(call strip_stamp,$< $(STRIP_SDC) $(STRIP_PE_LIB) $(STRIP_PE_LIB_FF) flow/strip/finish.tcl flow/strip/corners.tcl,$(STRIP_VT))
 
 $(STRIP_BUILD)/final.odb $(STRIP_BUILD)/final.def $(STRIP_BUILD)/final.v $(STRIP_BUILD)/final.spef &: $(STRIP_STAMPS)/finish.sha
-	$(call strip_be_stage,finish,$(STRIP_BUILD)/route.odb)
+	$(call strip_be_stage,finish,$(STRIP_BUILD)/eco.odb)
 
 # Stream out. KLayout finds the LEFs relative to the DEF's folder, so the
 # technology file is written there. Until the routed PE's GDS exists, the PE

@@ -49,8 +49,22 @@ add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch 
 
 # Mesh over the whole strip
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 4.0
+
+# M8 and M9 carry nothing but power, so they are dense. pdngen takes straps
+# of at most 2 um, and at that width the deck wants 1 um between them. The
+# bumps stand on a 50 um pitch with VDD and VSS in alternate columns, and
+# each column gets a band of M9 straps of its own net, centered under it.
+# Separate add_pdn_stripe calls of one net on one layer drop every second
+# call's straps, so each band is one call with its net repeated.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set band_pitch 4.0
+set band_first [expr {-($strip_m9_straps - 1) * $band_pitch / 2}]
+foreach net {VDD VSS} column {0 1} {
+  set center [expr {$strip_bump_x_um + $column * $strip_bump_pitch_um}]
+  add_pdn_stripe -grid top -layer M9 -nets [lrepeat $strip_m9_straps $net] -width 2.0 \
+    -spacing [expr {$band_pitch - 2.0}] -pitch [expr {2 * $strip_bump_pitch_um}] -offset [expr {$center + $band_first - $core_x}]
+}
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

@@ -26,11 +26,19 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt -verbose
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+
+# The port budgets count from the mean clock arrival, which the constraints
+# measure when they are read. Read before any parasitics, they came out about
+# 50 ps off the extracted layout's at SS, so they are read again here.
+read_sdc $::env(STRIP_SDC)
+set_propagated_clock [all_clocks]
 report_corners $reports/grt_pre_repair.txt
 
 # Repair on global-route parasitics, each step legalized and its nets routed again
+# Global route showed no slew over the limit where the extracted layout had
+# 299, up to 422 ps on long nets of the north channel, so repair keeps a margin.
 set before [strip_snapshot]
-repair_design
+repair_design -slew_margin $strip_slew_margin -cap_margin $strip_slew_margin
 global_route -start_incremental
 strip_legalize $before
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
@@ -52,7 +60,7 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/grt_cong
 # The hold buffers leave a few slews over the limit, so the electrical repair runs once more.
 estimate_parasitics -global_routing
 set before [strip_snapshot]
-repair_design
+repair_design -slew_margin $strip_slew_margin -cap_margin $strip_slew_margin
 global_route -start_incremental
 strip_legalize $before
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_final.rpt

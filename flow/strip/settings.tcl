@@ -17,6 +17,11 @@ set strip_pe_halo_um 0.54
 set strip_tap_master TAPCELL_ASAP7_75t_R
 set strip_tap_pitch_um 25.0
 
+# Bumps, VDD column first, and the band of M9 straps under each column
+set strip_bump_x_um 25.0
+set strip_bump_pitch_um 50.0
+set strip_m9_straps 5
+
 # Routing
 set strip_min_layer M2
 set strip_max_layer M7
@@ -25,3 +30,6 @@ set strip_pin_layers_v {M5 M7}
 
 # Placement
 set strip_place_density 0.60
+
+# Repair margin on slew and capacitance at global route (percent)
+set strip_slew_margin 20

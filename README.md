@@ -62,6 +62,13 @@ OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform and its fakeram
 macros, Yosys, Verilator, Icarus Verilog, KLayout, Python 3 and, for
 `make model` only, the Debian package rumur.
 
+One item of the command does not serve the strip. Its well-tap check
+(lvs/wells) flattens the n-wells inside the PE copies, which it otherwise
+leaves alone, but counts none of the PE's taps, so it flags all 2,336 of
+them. That row stays open in signoff/pending with a reason that starts with
+'tool:', and our own `scripts/check_wells.py` (`make check-wells`) stands in
+for it on both levels' GDS.
+
 ## Tests
 
 The test command is `make ci`, which `.ci/run` calls after installing its
@@ -101,10 +108,12 @@ It ends with a line `N passed, N failed`.
 | `make pe-views` | the placed PE's LEF abstract and Liberty models |
 | `make strip` | the strip through placement in build/strip/ |
 | `make pe-finish pe-final-views` | the routed PE, its GDS and hand-off views |
+| `make strip-eco` | the routed strip after the ECO stage (clock-pin slew, slew and hold on extracted parasitics) |
 | `make strip-gds` | the routed strip and its GDS |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at each level, our own checks on the final netlists and flat timing |
 | `make views` | the hand-off views of both levels in build/handoff/ |
 | `make check-floorplan` | floorplan and scan targets of both levels |
+| `make check-wells` | every n-well of both levels' GDS holds a tap |
 | `make model` | the Murphi models of the credit link and the AHB bridge |
 | `make ci` | the CI steps |
 
