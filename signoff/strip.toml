@@ -127,7 +127,7 @@ what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "the AHB-Lite slave handles every beat alone, ignores protection, and treats IDLE like BUSY and NONSEQ like SEQ, so these bus inputs are read by nothing"
 
-# Power from the bumps, 50 um pitch, VDD and VSS in alternate columns on their own M9 straps, three points under each pad
+# Power from the bumps, 50 um pitch, VDD and VSS in alternate columns from x = 25 um to 675 um, three points under each pad on the M9 band of its column
 [power]
 mode = "func"
 sources.VDD = [
@@ -146,4 +146,5 @@ sources.VSS = [
     ["M9", 375.0, 14.0], ["M9", 375.0, 20.0], ["M9", 375.0, 26.0], ["M9", 375.0, 64.0], ["M9", 375.0, 70.0], ["M9", 375.0, 76.0], ["M9", 375.0, 114.0], ["M9", 375.0, 120.0], ["M9", 375.0, 126.0],
     ["M9", 475.0, 14.0], ["M9", 475.0, 20.0], ["M9", 475.0, 26.0], ["M9", 475.0, 64.0], ["M9", 475.0, 70.0], ["M9", 475.0, 76.0], ["M9", 475.0, 114.0], ["M9", 475.0, 120.0], ["M9", 475.0, 126.0],
     ["M9", 575.0, 14.0], ["M9", 575.0, 20.0], ["M9", 575.0, 26.0], ["M9", 575.0, 64.0], ["M9", 575.0, 70.0], ["M9", 575.0, 76.0], ["M9", 575.0, 114.0], ["M9", 575.0, 120.0], ["M9", 575.0, 126.0],
+    ["M9", 675.0, 14.0], ["M9", 675.0, 20.0], ["M9", 675.0, 26.0], ["M9", 675.0, 64.0], ["M9", 675.0, 70.0], ["M9", 675.0, 76.0], ["M9", 675.0, 114.0], ["M9", 675.0, 120.0], ["M9", 675.0, 126.0],
 ]

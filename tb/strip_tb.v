@@ -1498,14 +1498,44 @@ module strip_tb;
         end
     endtask
 
-    // Macros named by +mbist_fault, by the rule of the memory models: the name ends in the pattern
+    // Macros named by +mbist_fault, by the rule of the memory models: the name
+    // ends in the levels of the pattern, compared without escapes and without
+    // the u_ prefixes of the levels
+    function automatic string plain_name;
+        input string name;
+        integer position;
+        reg level_start;
+        begin
+            plain_name = "";
+            level_start = 1'b1;
+            position = 0;
+            while (position < name.len()) begin
+                if (name[position] == "\\" || name[position] == " ") begin
+                    position = position + 1;
+                end else if (level_start && position + 1 < name.len() && name[position] == "u" && name[position + 1] == "_") begin
+                    position = position + 2;
+                end else begin
+                    plain_name = {plain_name, name.substr(position, position)};
+                    level_start = name[position] == ".";
+                    position = position + 1;
+                end
+            end
+        end
+    endfunction
+
     function automatic name_ends_with;
         input string whole;
         input string tail;
+        string plain_whole;
+        string plain_tail;
         begin
-            name_ends_with = whole == tail
-                || (whole.len() > tail.len()
-                    && whole.substr(whole.len() - tail.len() - 1, whole.len() - 1) == {".", tail});
+            plain_whole = plain_name(whole);
+            plain_tail = plain_name(tail);
+            name_ends_with = plain_tail.len() > 0
+                && (plain_whole == plain_tail
+                    || (plain_whole.len() > plain_tail.len()
+                        && plain_whole.substr(plain_whole.len() - plain_tail.len() - 1, plain_whole.len() - 1)
+                           == {".", plain_tail}));
         end
     endfunction
 

@@ -15,7 +15,7 @@ module fakeram_256x64 (
     // Stuck bit for the MBIST fault run
     //
     // +mbist_fault=NAME,ADDRESS,BIT[,VALUE] makes one bit of one word read as VALUE (0 if
-    // not given) in every macro whose hierarchical name ends in NAME, for example
+    // not given) in every macro whose hierarchical name ends in the levels of NAME, for example
     // +mbist_fault=u_pe3.u_lsu.u_bank1.u_macro,200,63. Without the plusarg no bit is stuck.
     reg       fault_on = 1'b0;
     reg [7:0] fault_address = 8'd0;
@@ -31,7 +31,12 @@ module fakeram_256x64 (
     integer   other;
     reg       malformed;
     reg       name_match;
+    reg       level_start;
     reg [7:0] character;
+    reg [7:0] next_character;
+    string    plain;
+    string    own_plain;
+    string    pattern_plain;
 
     initial begin
         if ($value$plusargs("mbist_fault=%s", fault_text)) begin
@@ -55,21 +60,42 @@ module fakeram_256x64 (
                 end
             end
 
-            // Compare from the end, skipping the escapes of flattened netlist names
+            // Names compare without escapes and without the u_ prefixes of their
+            // levels, which netlist simulations may double (u_u_pe0 for u_pe0)
             $sformat(own_name, "%m");
-            name_match = name_length > 0;
-            other = own_name.len() - 1;
-            for (position = name_length - 1; position >= 0 && name_match; position = position - 1) begin
-                while (other >= 0 && (own_name[other] == "\\" || own_name[other] == " "))
-                    other = other - 1;
-                if (other < 0 || own_name[other] != fault_text[position])
-                    name_match = 1'b0;
-                other = other - 1;
+            own_plain = "";
+            pattern_plain = "";
+            for (field = 0; field < 2; field = field + 1) begin
+                plain = "";
+                level_start = 1'b1;
+                position = 0;
+                other = field == 0 ? own_name.len() : name_length;
+                while (position < other) begin
+                    character = field == 0 ? own_name[position] : fault_text[position];
+                    next_character = position + 1 < other ? (field == 0 ? own_name[position + 1] : fault_text[position + 1]) : 8'd0;
+                    if (character == "\\" || character == " ") begin
+                        position = position + 1;
+                    end else if (level_start && character == "u" && next_character == "_") begin
+                        position = position + 2;
+                    end else begin
+                        if (field == 0)
+                            plain = {plain, own_name.substr(position, position)};
+                        else
+                            plain = {plain, fault_text.substr(position, position)};
+                        level_start = character == ".";
+                        position = position + 1;
+                    end
+                end
+                if (field == 0)
+                    own_plain = plain;
+                else
+                    pattern_plain = plain;
             end
-            while (other >= 0 && (own_name[other] == "\\" || own_name[other] == " "))
-                other = other - 1;
-            if (other >= 0 && own_name[other] != ".")
-                name_match = 1'b0;
+            name_match = pattern_plain.len() > 0
+                && (own_plain == pattern_plain
+                    || (own_plain.len() > pattern_plain.len()
+                        && own_plain.substr(own_plain.len() - pattern_plain.len() - 1, own_plain.len() - 1)
+                           == {".", pattern_plain}));
 
             if (name_match) begin
                 if (malformed || field < 2 || fault_number[0] > 255 || fault_number[1] > 63 || fault_number[2] > 1) begin
