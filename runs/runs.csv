@@ -26,3 +26,6 @@ strip_route_2,strip,final,-43.3,-209.0,-39.7,0,0,2530.0,17035,extracted (kit rul
 pe_signoff_1,pe,signoff,11.2,0,0.3,0,0,3679.0,26064,run 2 routed database through the committed finish stage (net names fixed); SIGNOFF PASS; IR 0.42%; 18.8 mW
 strip_route_3,strip,final,6.3,0,-18.3,0,0,,,routed PE views (pe_final); 4 router iterations (3311 471 160 0) in 19 min on 6 threads; FF hold TNS -2222.9 ps on the memory stream inputs and north channel
 pe_rebuild_1,pe,final,7.3,0,0.3,0,0,3722.9,26064,clean clone of b3f849f to GDS and views on 4 threads in 1 h 47 min; every result equal to pe_signoff_1's
+strip_route_4,strip,grt,4.0,0,-11.4,0,,,,M9 bands under the bumps; constraints read again on global-route parasitics; slew margin 20%
+strip_route_4,strip,eco,5.6,0,-6.2,0,0,,,ECO on the routed database: 3 clock buffers, 1108 hold and 30 slew buffers at a 10 ps margin; full detailed route in 5 passes (3725 523 247 3 0); 33 min on 4 threads
+strip_route_4,strip,signoff,2.1,0,-6.2,0,0,2677.8,,24 checks pass; hold -6.2 ps at FF on 3 endpoints; IR 1.40% VDD and 1.42% VSS; clock slew 43.9 ps at TT; lvs wells open (tool)

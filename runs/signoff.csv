@@ -15,3 +15,20 @@ pe,setup_slack_ns,0.011197
 pe,synth_cells,24009
 pe,timed_endpoints,36109
 pe,wire_length_um,197026
+strip,bench_issue_rate,1
+strip,bench_mbist_cycles,2770
+strip,bench_window_end_ns,23735
+strip,bench_window_start_ns,22975
+strip,cell_area_um2,2677.79
+strip,core_area_um2,99716.2
+strip,die_area_um2,100631
+strip,excepted_endpoints,944
+strip,exceptions,24
+strip,hold_slack_ns,-0.006162
+strip,max_delays_ns,33.75
+strip,period_ns,1.25
+strip,power_mw,158.206
+strip,setup_slack_ns,0.00214
+strip,synth_cells,11203
+strip,timed_endpoints,49247
+strip,wire_length_um,229825

@@ -20,15 +20,15 @@ constraints are derived in doc/timing.rst.
 
 As of the commit that adds this text, the PE signs off: a whole
 `signoff run signoff/pe.toml` gives SIGNOFF PASS on the routed PE
-(runs/pe_signoff_1.rst). The strip does not sign off yet. It is stitched,
-clock-tree built, routed on the routed PE's views and streamed to a GDS with
-the PE's GDS merged (runs/strip_route_3.rst). Its whole sign-off run passes
-bench, gatesim, coverage, mutants, size, structure, placement, grid,
-routing, macros, power, parasitics, corners, constrained, sdc, DRC and levels,
-and fails hold at FF, slew,
-clock-pin slew, IR (sources off the straps), well taps in the channels,
-unlisted scan crossings, equivalence of the rewired PE scan pins and four
-unused exceptions. Each miss stands in signoff/pending with its figure.
+(runs/pe_signoff_1.rst), and a clean clone rebuilds it byte for byte
+(runs/pe_rebuild_1.rst). The strip does not sign off yet. It is routed on the
+routed PE's views, repaired by an ECO stage on the routed database and
+streamed to a GDS with the PE's GDS merged (runs/strip_route_4.rst). Its
+whole sign-off run passes every check but two: hold, which misses by 6.2 ps
+at FF on three endpoints, and the well-tap check, which is a fault of the
+command (see Tools). IR drop is 1.42% against the top's 1.9%, and DRC,
+routing, equivalence, gatesim and mutants pass. Each miss stands in
+signoff/pending with its figure.
 
 The RTL is frozen as of the commit that adds this paragraph (doc/plan.rst,
 RTL freeze). The outline built from it is a PE of 75.0 x 129.5 um
@@ -39,9 +39,9 @@ change needs a reason from a report, a review finding or a failing test.
 |---|---|---|
 | Setup at SS, 1.25 ns, OCV and uncertainty, every mode, PE | +11.2 ps (routed, extracted) | runs/pe_signoff_1.rst |
 | Hold at SS and FF, every mode, PE | +0.3 ps at FF, +8.9 ps at SS | runs/pe_signoff_1.rst |
-| Setup and hold, strip | setup met at every corner, hold -20.6 ps at FF on the memory stream inputs | runs/strip_route_3.rst |
+| Setup and hold, strip | setup +2.1 ps at SS; hold -6.2 ps at FF on 3 endpoints, -1.1 ps at TT on 1 | runs/strip_route_4.rst |
 | SLVT at most 28% of cells | PE 20.6% (placed); strip 0% (placed) | runs/pe_place_5.rst, scripts/count_cells.py |
-| Static IR drop, 0.5% PE and 1.9% top at peak workload | PE 0.42%; strip not measured | runs/pe_signoff_1.rst |
+| Static IR drop, 0.5% PE and 1.9% top at peak workload | PE 0.42%; strip 1.40% VDD, 1.42% VSS | runs/pe_signoff_1.rst, runs/strip_route_4.rst |
 | Eight chains a PE within 2% of their mean | 466 to 467 flops, shift simulation passes on the final netlist | runs/pe_signoff_1.rst |
 | Four strip chains within 2% of their mean | 8,441 to 8,460 flops, 0.12%; shift simulation passes on the final netlists of both levels | runs/strip_route_3.rst, scripts/scan_shift_sim.py |
 | MBIST, 32 macros in under 10,000 core cycles | 2,770 cycles on RTL; passes on the final netlists of both levels in gatesim; 2,784 in our own check on the final PE netlist | bench `test=mbist`, scripts/mbist_netlist_sim.py |
