@@ -137,3 +137,14 @@ Weaknesses found
   PE's own netlist gives about 170, so the top's hold checks from PE outputs
   are some 14 ps optimistic. Flat timing (runs/strip_flat_2.rst) shows what
   is left.
+
+Our own checks
+--------------
+
+On this run's final strip netlist with the final PE netlist below it, the
+shift simulation (``make check-scan-strip``) passed all four chains::
+
+    scan_shift_sim: PASS 4 chains, lengths 8460, 8457, 8446, 8441
+
+``make check-wells`` found every n-well tapped (4,526 on the strip, 292 on
+the PE).

@@ -43,41 +43,47 @@ global_route -start_incremental
 set before [strip_snapshot]
 
 # Clock pins
-# A clock buffer whose register pins see more slew than STRIP_ECO_CLOCK_SLEW_PS
-# at SS is upsized one step. Sign-off's clock slew limit holds at TT, which
-# is faster, so the bar at SS leaves a margin.
+# Register clock pins that see more slew than STRIP_ECO_CLOCK_SLEW_PS at SS
+# hang at the far end of long clock nets, such as a flop that the tree put on
+# an upper-level net or the lockup latches of the tck tree. Each such group
+# gets its own buffer at its centroid, fed from the same net. Sign-off's limit
+# holds at TT, which is faster, so the bar at SS leaves a margin.
 set clock_slew_limit $::env(STRIP_ECO_CLOCK_SLEW_PS)
-set resized {}
-set clock_upsize {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set far_pins {}
 foreach pin [get_pins -hierarchical */CLK] {
   set slew [get_property $pin slew_max_rise]
   if {$slew eq "" || $slew < $clock_slew_limit} {
     continue
   }
-  set net [get_nets -of_objects $pin]
-  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
-  if {$driver eq ""} {
-    continue
-  }
-  set inst [get_cells -of_objects $driver]
-  set name [get_full_name $inst]
-  if {$name in $resized} {
-    continue
-  }
-  set master [get_property $inst ref_name]
-  if {![dict exists $clock_upsize $master]} {
-    puts "clock slew [format %.1f $slew] ps at [get_full_name $pin]: $name ($master) left as it is"
-    continue
-  }
-  set bigger [dict get $clock_upsize $master]
-  if {$bigger ne $master} {
-    replace_cell $inst $bigger
-    lappend resized $name
-    puts [format "clock slew %.1f ps at %s: %s %s to %s" $slew [get_full_name $pin] $name $master $bigger]
-  }
+  set iterm [sta::sta_to_db_pin $pin]
+  dict lappend far_pins [[$iterm getNet] getName] $iterm
+  puts [format "clock slew %.1f ps at %s" $slew [get_full_name $pin]]
 }
-puts "clock drivers resized: [llength $resized]"
+set clock_buffers 0
+dict for {name iterms} $far_pins {
+  set x_sum 0
+  set y_sum 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  set buffer [odb::dbInst_create $block $clock_buffer_master clock_eco_$clock_buffers]
+  $buffer setLocation [expr {$x_sum / [llength $iterms]}] [expr {$y_sum / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+  set out [odb::dbNet_create $block clock_eco_${clock_buffers}_out]
+  $out setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet $name]
+  [$buffer findITerm Y] connect $out
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  incr clock_buffers
+}
+global_connect
+puts "clock buffers added: $clock_buffers"
 
 # Slew and hold
 # The resizer sees the nets of its new buffers through wire load models
@@ -112,6 +118,10 @@ if {![design_is_routed]} {
   utl::error FLW 32 "nets left unrouted after the ECO"
 }
 
+# The database is written ahead of extraction, which drops the router's patches.
+set routed [file rootname $::env(STRIP_OUT)]_routed.odb
+write_db $routed
+
 # Parasitics after the ECO
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $spef
@@ -134,4 +144,4 @@ foreach corner $corners {
     utl::error FLW 33 [format "ECO left setup at %s %.1f ps, against %.1f ps before" $corner $setup $setup_before($corner)]
   }
 }
-write_db $::env(STRIP_OUT)
+file rename -force $routed $::env(STRIP_OUT)

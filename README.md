@@ -30,6 +30,21 @@ command (see Tools). IR drop is 1.42% against the top's 1.9%, and DRC,
 routing, equivalence, gatesim and mutants pass. Each miss stands in
 signoff/pending with its figure.
 
+Known weaknesses, each written up in the run named:
+
+- Hold inside the PE has 0.3 ps at FF (runs/pe_signoff_1.rst).
+- The PE's timing model gives one clock-to-output arc per pin, from the slow
+  path, so the strip's hold checks from PE outputs are some 14 ps
+  optimistic. Flat timing shows -16.3 ps at SS on such a path
+  (runs/strip_flat_2.rst).
+- The strip's clock balance looks registers up by the wrong kind of name and
+  measures only the scalar ones, which leaves the west column late and the
+  stream inputs in need of hold buffers (runs/strip_route_4.rst).
+- One mutant of the strip survives: an output queue's count_two inverted in
+  the load of its second entry. The issue rule never lets an output queue be
+  full with an entry arriving, and with one entry the extra load only writes
+  a slot that is read after it is loaded again, so no test can show it.
+
 The RTL is frozen as of the commit that adds this paragraph (doc/plan.rst,
 RTL freeze). The outline built from it is a PE of 75.0 x 129.5 um
 (9,712.5 um2) and a strip of 705.9 x 142.6 um (100,631 um2). A later RTL
@@ -43,7 +58,7 @@ change needs a reason from a report, a review finding or a failing test.
 | SLVT at most 28% of cells | PE 20.6% (placed); strip 0% (placed) | runs/pe_place_5.rst, scripts/count_cells.py |
 | Static IR drop, 0.5% PE and 1.9% top at peak workload | PE 0.42%; strip 1.40% VDD, 1.42% VSS | runs/pe_signoff_1.rst, runs/strip_route_4.rst |
 | Eight chains a PE within 2% of their mean | 466 to 467 flops, shift simulation passes on the final netlist | runs/pe_signoff_1.rst |
-| Four strip chains within 2% of their mean | 8,441 to 8,460 flops, 0.12%; shift simulation passes on the final netlists of both levels | runs/strip_route_3.rst, scripts/scan_shift_sim.py |
+| Four strip chains within 2% of their mean | 8,441 to 8,460 flops, 0.12%; shift simulation passes on the final netlists of both levels | runs/strip_route_4.rst, scripts/scan_shift_sim.py |
 | MBIST, 32 macros in under 10,000 core cycles | 2,770 cycles on RTL; passes on the final netlists of both levels in gatesim; 2,784 in our own check on the final PE netlist | bench `test=mbist`, scripts/mbist_netlist_sim.py |
 | Issue rate 1.0 in every PE in the workload | 1.0 on RTL and on the final PE netlist | bench `test=workload` |
 | Cells, about 24,000 a PE | 23,842 placed, 26,064 routed | runs/pe_pool_depth.rst |
