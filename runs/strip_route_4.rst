@@ -146,5 +146,10 @@ shift simulation (``make check-scan-strip``) passed all four chains::
 
     scan_shift_sim: PASS 4 chains, lengths 8460, 8457, 8446, 8441
 
+Our MBIST simulation (``make check-mbist``) on the same netlists passed all
+32 macros from four starts::
+
+    mbist_netlist_sim: PASS 32 macros in 2784 core cycles from starts 1, 2, 3, ones
+
 ``make check-wells`` found every n-well tapped (4,526 on the strip, 292 on
 the PE).
