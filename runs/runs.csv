@@ -28,5 +28,5 @@ strip_route_3,strip,final,6.3,0,-18.3,0,0,,,routed PE views (pe_final); 4 router
 pe_rebuild_1,pe,final,7.3,0,0.3,0,0,3722.9,26064,clean clone of b3f849f to GDS and views on 4 threads in 1 h 47 min; every result equal to pe_signoff_1's
 strip_route_4,strip,grt,4.0,0,-11.4,0,,,,M9 bands under the bumps; constraints read again on global-route parasitics; slew margin 20%
 strip_route_4,strip,eco,5.6,0,-6.2,0,0,,,ECO on the routed database: 3 clock buffers, 1108 hold and 30 slew buffers at a 10 ps margin; full detailed route in 5 passes (3725 523 247 3 0); 33 min on 4 threads
-strip_route_4,strip,signoff,2.1,0,-6.2,0,0,2677.8,,24 checks pass; hold -6.2 ps at FF on 3 endpoints; IR 1.40% VDD and 1.42% VSS; clock slew 43.9 ps at TT; lvs wells open (tool)
+strip_route_4,strip,signoff,2.1,0,-6.2,0,0,2677.8,,SIGNOFF OPEN, 27 checks pass; hold -6.2 ps at FF on 3 endpoints; IR 1.40% VDD and 1.42% VSS; clock slew 43.9 ps at TT; lvs wells open (tool)
 strip_flat_2,strip,flat,44.0,0,-41.7,,,,,func mode through every PE copy on strip_route_4; between registers hold -16.3 ps at SS and -6.2 ps at FF

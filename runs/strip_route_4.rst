@@ -88,10 +88,14 @@ power (158.2 mW). The tool's lines for the rest::
     clocks slew/func/TT pass 43.905 ps (at most 60), u_north7/rdata_q[7]$_DFF_P_/CLK
     lvs wells fail 2336 n-wells reach no tap (fill every row) [open: tool: ...]
 
-The run's verdict was FAIL only because the pending rows of run 3's IR,
-slew, clock-slew and record misses no longer matched a failure. With those
-rows removed, the open items are the hold misses above and the well-tap
-check, which is a fault of the command (signoff/pending). Our own
+That run's verdict was FAIL only because the pending rows of run 3's IR,
+slew, clock-slew and record misses no longer matched a failure. A second
+whole run on the same files, with those rows removed, ended::
+
+    SIGNOFF OPEN strip (not signed off): 27 passed; open: lvs, slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+The open items are the hold misses above and the well-tap check, which is
+a fault of the command (signoff/pending). Our own
 ``scripts/check_wells.py`` finds 4,526 of 4,526 wells tapped on this GDS.
 
 =======================  =============  =============

@@ -24,7 +24,7 @@ As of the commit that adds this text, the PE signs off: a whole
 (runs/pe_rebuild_1.rst). The strip does not sign off yet. It is routed on the
 routed PE's views, repaired by an ECO stage on the routed database and
 streamed to a GDS with the PE's GDS merged (runs/strip_route_4.rst). Its
-whole sign-off run passes every check but two: hold, which misses by 6.2 ps
+whole sign-off run ends in SIGNOFF OPEN, with every check passed but two: hold, which misses by 6.2 ps
 at FF on three endpoints, and the well-tap check, which is a fault of the
 command (see Tools). IR drop is 1.42% against the top's 1.9%, and DRC,
 routing, equivalence, gatesim and mutants pass. Each miss stands in
