@@ -59,7 +59,8 @@ $(PE_BUILD)/final.gds: $(PE_BUILD)/final.def $(PE_BUILD)/klayout.lyt
 
 # Views of the finished PE for the strip, one corner a session
 $(PE_BUILD)/final_views.stamp: $(PE_BUILD)/final.odb $(PE_BUILD)/final.spef FORCE
-	$(call stamp,$@,$(filter-out FORCE,$^) $(PE_SDC) flow/pe/abstract.tcl flow/common/asap7_lib.tcl,$(PE_VT))
+	$(call stamp,$@,$(filter-out FORCE,$^) $(PE_SDC) flow/pe/abstract.tcl flow/common/asap7_lib.tcl \
+		flow/common/timing_view.tcl scripts/liberty_early_arcs.py,$(PE_VT))
 
 $(PE_BUILD)/pe_final.lef $(PE_BUILD)/pe_final_ss.lib &: $(PE_BUILD)/final_views.stamp
 	$(call pe_backend_stage,abstract,SS)
