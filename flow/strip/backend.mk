@@ -8,7 +8,8 @@ STRIP_PE_CHAINS       ?= $(or $(PE_BUILD),build/pe)/scan_chains.txt
 STRIP_PE_GDS          ?= $(wildcard $(or $(PE_BUILD),build/pe)/final.gds)
 STRIP_PE_INSERTION_PS ?= $(if $(filter %/pe_ss.lib,$(STRIP_PE_LIB)),0)
 STRIP_ROUTE_SLACK_PS  ?= 20
-STRIP_ECO_CLOCK_SLEW_PS   ?= 60
+STRIP_CTS_CLOCK_SLEW_PS   ?= 50
+STRIP_PE_LEAD_PS          ?= 0
 STRIP_ECO_SLEW_MARGIN     ?= 10
 STRIP_ECO_HOLD_MARGIN_PS  ?= 10
 
@@ -19,7 +20,8 @@ STRIP_CELL_GDS = $(foreach vt,$(STRIP_VT),$(STRIP_KIT)/gds/asap7sc7p5t_28_$(subs
 
 STRIP_BE_ENV = $(STRIP_ENV) STRIP_PE_LIB_FF=$(STRIP_PE_LIB_FF) STRIP_PE_CHAINS=$(STRIP_PE_CHAINS) \
 	STRIP_CHAINS=$(STRIP_BUILD)/scan_chains.txt STRIP_PE_INSERTION_PS=$(STRIP_PE_INSERTION_PS) \
-	STRIP_ROUTE_SLACK_PS=$(STRIP_ROUTE_SLACK_PS) STRIP_ECO_CLOCK_SLEW_PS=$(STRIP_ECO_CLOCK_SLEW_PS) \
+	STRIP_ROUTE_SLACK_PS=$(STRIP_ROUTE_SLACK_PS) STRIP_CTS_CLOCK_SLEW_PS=$(STRIP_CTS_CLOCK_SLEW_PS) \
+	STRIP_PE_LEAD_PS=$(STRIP_PE_LEAD_PS) \
 	STRIP_ECO_SLEW_MARGIN=$(STRIP_ECO_SLEW_MARGIN) STRIP_ECO_HOLD_MARGIN_PS=$(STRIP_ECO_HOLD_MARGIN_PS)
 
 # $(call strip_be_stage,NAME,INPUT) runs flow/strip/NAME.tcl in a fresh session
@@ -48,8 +50,9 @@ $(STRIP_BUILD)/stitch.odb $(STRIP_BUILD)/scan_chains.txt &: $(STRIP_STAMPS)/stit
 
 # Clock trees and repair at SS and FF
 $(STRIP_STAMPS)/cts.sha: $(STRIP_BUILD)/stitch.odb strip-FORCE
-	$(call strip_stamp,$< $(STRIP_SDC) $(STRIP_PE_LIB) $(STRIP_PE_LIB_FF) flow/strip/cts.tcl flow/strip/corners.tcl \
-		flow/strip/legalize.tcl flow/strip/regions.tcl flow/common/asap7_rc.tcl,$(STRIP_VT) $(STRIP_PE_INSERTION_PS))
+	$(call strip_stamp,$< $(STRIP_SDC) $(STRIP_PE_LIB) $(STRIP_PE_LIB_FF) flow/strip/cts.tcl flow/strip/corners.tcl flow/strip/port_clocks.tcl \
+		flow/strip/legalize.tcl flow/strip/regions.tcl flow/common/asap7_rc.tcl,$(STRIP_VT) $(STRIP_PE_INSERTION_PS) \
+		$(STRIP_CTS_CLOCK_SLEW_PS) $(STRIP_PE_LEAD_PS))
 
 $(STRIP_BUILD)/cts.odb: $(STRIP_STAMPS)/cts.sha
 	$(call strip_be_stage,cts,$(STRIP_BUILD)/stitch.odb)
@@ -62,18 +65,19 @@ $(STRIP_STAMPS)/route.sha: $(STRIP_BUILD)/cts.odb strip-FORCE
 $(STRIP_BUILD)/route.odb: $(STRIP_STAMPS)/route.sha
 	$(call strip_be_stage,route,$(STRIP_BUILD)/cts.odb)
 
-# ECO on the routed database: clock-pin slew, slew and hold on extracted parasitics
+# ECO on the routed database: slew and hold on extracted parasitics
 $(STRIP_STAMPS)/eco.sha: $(STRIP_BUILD)/route.odb strip-FORCE
 	$(call strip_stamp,$< $(STRIP_SDC) $(STRIP_PE_LIB) $(STRIP_PE_LIB_FF) flow/strip/eco.tcl flow/strip/corners.tcl \
 		flow/strip/legalize.tcl flow/strip/regions.tcl flow/strip/settings.tcl flow/common/asap7_rc.tcl,$(STRIP_VT) \
-		$(STRIP_ECO_CLOCK_SLEW_PS) $(STRIP_ECO_SLEW_MARGIN) $(STRIP_ECO_HOLD_MARGIN_PS))
+		$(STRIP_ECO_SLEW_MARGIN) $(STRIP_ECO_HOLD_MARGIN_PS))
 
 $(STRIP_BUILD)/eco.odb: $(STRIP_STAMPS)/eco.sha
 	$(call strip_be_stage,eco,$(STRIP_BUILD)/route.odb)
 
 # Fill, final files and parasitics
 $(STRIP_STAMPS)/finish.sha: $(STRIP_BUILD)/eco.odb strip-FORCE
-	$(call strip_stamp,$< $(STRIP_SDC) $(STRIP_PE_LIB) $(STRIP_PE_LIB_FF) flow/strip/finish.tcl flow/strip/corners.tcl,$(STRIP_VT))
+	$(call strip_stamp,$< $(STRIP_SDC) $(STRIP_PE_LIB) $(STRIP_PE_LIB_FF) flow/strip/finish.tcl flow/strip/corners.tcl \
+		flow/strip/port_clocks.tcl,$(STRIP_VT))
 
 $(STRIP_BUILD)/final.odb $(STRIP_BUILD)/final.def $(STRIP_BUILD)/final.v $(STRIP_BUILD)/final.spef &: $(STRIP_STAMPS)/finish.sha
 	$(call strip_be_stage,finish,$(STRIP_BUILD)/eco.odb)

@@ -214,60 +214,156 @@ clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_enable -repair_clock_
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 strip_legalize $before
 
+# Far clock pins
+# The tree builder leaves a few registers on upper-level nets of the tree,
+# and hangs the tck lockup latches at the end of a long leaf. Routed, their
+# clock pins saw up to 86 ps of slew at SS. Every register clock pin on a net
+# that also drives clock buffers, or with more than STRIP_CTS_CLOCK_SLEW_PS of
+# slew at SS on the placement estimate, moves to a buffer of its own at the
+# centroid of its net's such pins, fed from the same net.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set clock_slew_limit $::env(STRIP_CTS_CLOCK_SLEW_PS)
+set far_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set upper 0
+  foreach other [$net getITerms] {
+    if {[$other isInputSignal] && [string match BUF* [[[$other getInst] getMaster] getName]]} {
+      set upper 1
+      break
+    }
+  }
+  set slew [get_property $pin slew_max_rise]
+  if {!$upper && ($slew eq "" || $slew < $clock_slew_limit)} {
+    continue
+  }
+  dict lappend far_pins [$net getName] $iterm
+  puts [format "far clock pin %s, slew %.1f ps%s" [get_full_name $pin] $slew [expr {$upper ? ", on an upper-level net" : ""}]]
+}
+set before [strip_snapshot]
+set far_count 0
+dict for {name iterms} $far_pins {
+  set x_sum 0
+  set y_sum 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  set count [llength $iterms]
+  set buffer [place_buffer $trunk_master clk_far_$far_count [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
+  set out [new_net clk_far_${far_count}_out]
+  [$buffer findITerm A] connect [$block findNet $name]
+  [$buffer findITerm Y] connect $out
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  incr far_count
+}
+puts "far clock pins: [dict size $far_pins] groups, $far_count buffers"
+strip_legalize $before
+
 # Balance
-# Each tap's mean arrival, over the slow and the fast corner, is padded with
-# delay buffers ahead of its buffer up to the latest one. A PE's pin counts
-# with its insertion delay and pe_lead more, so that it is clocked ahead of
-# the registers. About 22 ps of the lead cover the vias down to the PE's
-# clock pin, which the placement estimate leaves out and which made the PEs
-# that much later against the registers once routed. The rest is for the
-# ports that feed a PE with no register in between, whose hold check counts
-# from the registers' mean arrival.
-set pe_lead 45.0
+# Every register tap is padded with delay buffers ahead of its buffer, so that
+# its registers' mean arrival meets one target at both corners. The target
+# lies STRIP_PE_LEAD_PS after the latest PE, whose pin counts with its
+# insertion delay, averaged over the two corners, or on the latest register
+# tap where that is later. Every PE is padded to that lead ahead of the
+# target, as near as the steps allow. With the routed PE's view the clock pin
+# is a small load, and routing moved the PEs only 2 to 5 ps against the
+# registers, so the lead is 0. A lead of 10, 20 and 45 ps gave 1,467, 2,946
+# and 6,413 hold buffers at this stage, against 648.
+set pe_lead $::env(STRIP_PE_LEAD_PS)
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc tap_arrivals {{corners {SS FF}} {lead 0.0}} {
-  global tap_of pe_insertion strip_pe_count
-  set sums {}
+# Registers under each tap and their mean clk arrival in ps at each corner.
+# A PE counts as its pin's arrival plus its insertion delay, with no registers.
+proc tap_table {} {
+  global tap_of pe_insertion strip_pe_count corners
+  array set count {}
+  array set sum {}
   dict for {pin arrivals} [dict get [::clock_arrival::latencies] clk] {
-    set name [sta::get_full_name [$pin instance]]
+    # tap_of holds database names, whose bus bits are escaped (data_q\[0\])
+    set name [[sta::sta_to_db_inst [$pin instance]] getName]
     if {![info exists tap_of($name)]} {
       continue
     }
-    set times [lmap corner $corners {dict get $arrivals $corner}]
-    dict lappend sums $tap_of($name) [expr {1e12 * [tcl::mathop::+ {*}$times] / [llength $times]}]
+    set tap $tap_of($name)
+    incr count($tap)
+    foreach corner $corners {
+      set time [expr {1e12 * [dict get $arrivals $corner]}]
+      set sum($tap,$corner) [expr {[info exists sum($tap,$corner)] ? $sum($tap,$corner) + $time : $time}]
+    }
+  }
+  set table {}
+  foreach tap [lsort [array names count]] {
+    dict set table $tap count $count($tap)
+    foreach corner $corners {
+      dict set table $tap $corner [expr {$sum($tap,$corner) / $count($tap)}]
+    }
   }
   for {set k 0} {$k < $strip_pe_count} {incr k} {
     set pin [sta::find_pin u_pe$k/clk]
     set arrivals [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk]
-    set times [lmap corner $corners {expr {[dict get $arrivals $corner] + 1e-12 * $pe_insertion($corner)}}]
-    dict set sums pe$k [list [expr {1e12 * [tcl::mathop::+ {*}$times] / [llength $times] + $lead}]]
+    dict set table pe$k count 0
+    foreach corner $corners {
+      dict set table pe$k $corner [expr {1e12 * [dict get $arrivals $corner] + $pe_insertion($corner)}]
+    }
   }
-  set means {}
-  dict for {name values} $sums {
-    dict set means $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  }
-  return $means
+  return $table
 }
 
-proc report_taps {means} {
-  dict for {name mean} $means {
-    puts [format "tap %-6s %7.1f ps" $name $mean]
+# The registers' mean arrival at each corner
+proc register_mean {table} {
+  global corners
+  set total 0
+  foreach corner $corners {
+    set sum($corner) 0.0
   }
+  dict for {tap row} $table {
+    set count [dict get $row count]
+    incr total $count
+    foreach corner $corners {
+      set sum($corner) [expr {$sum($corner) + $count * [dict get $row $corner]}]
+    }
+  }
+  set mean {}
+  foreach corner $corners {
+    dict set mean $corner [expr {$sum($corner) / $total}]
+  }
+  return $mean
 }
 
-set means [tap_arrivals {SS FF} $pe_lead]
-foreach corner {SS FF} {
-  puts "at $corner:"
-  report_taps [tap_arrivals $corner]
+proc average {row} {
+  return [expr {([dict get $row SS] + [dict get $row FF]) / 2}]
 }
 
-# Delay buffers ahead of a tap's buffer
+proc report_taps {table {output stdout}} {
+  set mean [register_mean $table]
+  puts $output [format "%-8s %9s %7s %7s %8s %8s" tap registers SS FF "SS-mean" "FF-mean"]
+  dict for {tap row} $table {
+    puts $output [format "%-8s %9d %7.1f %7.1f %+8.1f %+8.1f" $tap [dict get $row count] [dict get $row SS] [dict get $row FF] \
+      [expr {[dict get $row SS] - [dict get $mean SS]}] [expr {[dict get $row FF] - [dict get $mean FF]}]]
+  }
+  puts $output [format "%-8s %9s %7.1f %7.1f" mean "" [dict get $mean SS] [dict get $mean FF]]
+}
+
+# Delay buffers ahead of a tap's buffer, listed from the trunk down
 set delay_count 0
+foreach tap $taps {
+  set delay_buffers([lindex $tap 0]) {}
+}
 proc pad_tap {name count} {
-  global tap_buffer delay_master delay_count
+  global tap_buffer delay_master delay_count delay_buffers
   set input [$tap_buffer($name) findITerm A]
   lassign [$input getAvgXY] found x y
   for {set i 0} {$i < $count} {incr i} {
@@ -279,35 +375,112 @@ proc pad_tap {name count} {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $out
     $input connect $out
+    lappend delay_buffers($name) $buffer
   }
 }
 
-# A BUFx2 on a tap's input adds about 25 ps at SS and 11 at FF. Only whole
-# steps are added, so that no tap overtakes the latest one.
-set delay_step 18.0
-for {set round 0} {$round < 3} {incr round} {
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
-  set padded 0
-  set before [strip_snapshot]
-  dict for {name mean} $means {
-    set count [expr {int(($latest - $mean) / $delay_step)}]
-    if {$count > 0} {
-      pad_tap $name $count
-      incr padded $count
+# Delay steps
+# A BUFx2 in RVT on a tap's input adds about 25 ps at SS and 12.5 at FF. Its
+# LVT twin has the same footprint and adds about 5.5 and 2 ps less, which is
+# the fine step: a tap takes the number of buffers, and of LVT ones among
+# them, that comes nearest the target at both corners. A tap's own tree and
+# wires split between the corners otherwise than a buffer does, so no single
+# count meets both.
+set fast_delay_master [$db findMaster BUFx2_ASAP7_75t_L]
+set step(SS) 25.0
+set step(FF) 12.5
+set fine(SS) 5.5
+set fine(FF) 2.0
+set step_average [expr {($step(SS) + $step(FF)) / 2}]
+
+proc fast_count {name} {
+  global delay_buffers fast_delay_master
+  set count 0
+  foreach buffer $delay_buffers($name) {
+    if {[$buffer getMaster] eq $fast_delay_master} {
+      incr count
     }
   }
-  if {$padded == 0} {
+  return $count
+}
+
+set table [tap_table]
+puts "before balancing:"
+report_taps $table
+
+# Target level, averaged over the corners
+set level -1e9
+dict for {name row} $table {
+  set lead [expr {[dict get $row count] == 0 ? $pe_lead : 0.0}]
+  set level [expr {max($level, [average $row] + $lead)}]
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  # Register taps aim at the registers' mean moved to the level along a buffer's split
+  set mean [register_mean $table]
+  set shift [expr {($level - [average $mean]) / $step_average}]
+  foreach corner $corners {
+    set target($corner) [expr {[dict get $mean $corner] + $shift * $step($corner)}]
+  }
+  puts [format "balance round %d: target %.1f ps at SS, %.1f at FF" $round $target(SS) $target(FF)]
+
+  # Buffers to add and LVT ones among them, nearest the target at both
+  # corners for a register tap and pe_lead ahead of the level for a PE
+  set changes 0
+  set before [strip_snapshot]
+  dict for {name row} $table {
+    set is_pe [expr {[dict get $row count] == 0}]
+    set buffers [llength $delay_buffers($name)]
+    set fast [fast_count $name]
+    set reach [expr {max(0, int(ceil(($level - [average $row]) / $step_average)) + 2)}]
+    set best ""
+    for {set added 0} {$added <= $reach} {incr added} {
+      for {set fast_new 0} {$fast_new <= $buffers + $added} {incr fast_new} {
+        foreach corner $corners {
+          set time($corner) [expr {[dict get $row $corner] + $added * $step($corner) - ($fast_new - $fast) * $fine($corner)}]
+        }
+        if {$is_pe} {
+          set cost [expr {abs($level - $pe_lead - ($time(SS) + $time(FF)) / 2)}]
+        } else {
+          set cost [expr {($time(SS) - $target(SS)) ** 2 + ($time(FF) - $target(FF)) ** 2}]
+        }
+        if {$best eq "" || $cost < [lindex $best 0] - 0.01} {
+          set best [list $cost $added $fast_new]
+        }
+      }
+    }
+    lassign $best cost added fast_new
+    if {$added > 0} {
+      pad_tap $name $added
+    }
+    set index 0
+    foreach buffer $delay_buffers($name) {
+      set master [expr {$index < $fast_new ? $fast_delay_master : $delay_master}]
+      if {[$buffer getMaster] ne $master} {
+        $buffer swapMaster $master
+        incr changes
+      }
+      incr index
+    }
+    incr changes $added
+  }
+  if {$changes == 0} {
     break
   }
   strip_legalize $before
   estimate_parasitics -placement
-  set means [tap_arrivals {SS FF} $pe_lead]
-  puts "balance round $round: $padded delay buffers"
+  set table [tap_table]
+  puts "balance round $round: $changes delay buffers added or swapped"
 }
-foreach corner {SS FF} {
-  puts "at $corner:"
-  report_taps [tap_arrivals $corner]
+puts "after balancing:"
+report_taps $table
+set delay_total 0
+set fast_total 0
+foreach name [array names delay_buffers] {
+  incr delay_total [llength $delay_buffers($name)]
+  incr fast_total [fast_count $name]
 }
+puts "delay buffers: $delay_total, $fast_total of them LVT"
 
 # Port budgets now count from the tree's mean arrival, so the constraints are read again.
 read_sdc $::env(STRIP_SDC)
@@ -329,11 +502,8 @@ check_placement -verbose
 estimate_parasitics -placement
 report_corners $reports/cts_summary.txt
 set tap_report [open $reports/cts_taps.txt w]
-puts $tap_report "# tap, mean clk arrival at its registers or PE pin in ps, SS and FF"
-set fast [tap_arrivals FF]
-dict for {name mean} [tap_arrivals SS] {
-  puts $tap_report [format "%-6s %7.1f %7.1f" $name $mean [dict get $fast $name]]
-}
+puts $tap_report "# mean clk arrival in ps at a tap's registers, or at a PE's pin plus its insertion delay"
+report_taps [tap_table] $tap_report
 close $tap_report
 report_clock_skew -setup -digits 1 > $reports/cts_skew.txt
 report_clock_skew -hold -digits 1 >> $reports/cts_skew.txt
@@ -341,6 +511,8 @@ report_checks -path_delay max -scenes SS -group_path_count 10 -sort_by_slack -fo
   -fields {slew cap input_pins fanout} -digits 1 > $reports/cts_setup.txt
 report_checks -path_delay min -scenes FF -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 1 > $reports/cts_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
+source $flow_dir/port_clocks.tcl
+strip_report_port_clocks $reports/cts_port_clocks.txt $pe_insertion(SS)
 report_design_area
 
 write_db $::env(STRIP_OUT)

@@ -43,47 +43,17 @@ global_route -start_incremental
 set before [strip_snapshot]
 
 # Clock pins
-# Register clock pins that see more slew than STRIP_ECO_CLOCK_SLEW_PS at SS
-# hang at the far end of long clock nets, such as a flop that the tree put on
-# an upper-level net or the lockup latches of the tck tree. Each such group
-# gets its own buffer at its centroid, fed from the same net. Sign-off's limit
-# holds at TT, which is faster, so the bar at SS leaves a margin.
-set clock_slew_limit $::env(STRIP_ECO_CLOCK_SLEW_PS)
-set clock_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set far_pins {}
+# The clock tree stage gives far clock pins their own buffers, so the ECO
+# adds no clock cells and only reports the worst clock-pin slew.
+set clock_slew_worst 0.0
 foreach pin [get_pins -hierarchical */CLK] {
   set slew [get_property $pin slew_max_rise]
-  if {$slew eq "" || $slew < $clock_slew_limit} {
-    continue
+  if {$slew ne "" && $slew > $clock_slew_worst} {
+    set clock_slew_worst $slew
+    set clock_slew_pin [get_full_name $pin]
   }
-  set iterm [sta::sta_to_db_pin $pin]
-  dict lappend far_pins [[$iterm getNet] getName] $iterm
-  puts [format "clock slew %.1f ps at %s" $slew [get_full_name $pin]]
 }
-set clock_buffers 0
-dict for {name iterms} $far_pins {
-  set x_sum 0
-  set y_sum 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    incr x_sum $x
-    incr y_sum $y
-  }
-  set buffer [odb::dbInst_create $block $clock_buffer_master clock_eco_$clock_buffers]
-  $buffer setLocation [expr {$x_sum / [llength $iterms]}] [expr {$y_sum / [llength $iterms]}]
-  $buffer setPlacementStatus PLACED
-  set out [odb::dbNet_create $block clock_eco_${clock_buffers}_out]
-  $out setSigType CLOCK
-  [$buffer findITerm A] connect [$block findNet $name]
-  [$buffer findITerm Y] connect $out
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $out
-  }
-  incr clock_buffers
-}
-global_connect
-puts "clock buffers added: $clock_buffers"
+puts [format "worst clock-pin slew at SS before the ECO: %.1f ps at %s" $clock_slew_worst $clock_slew_pin]
 
 # Slew and hold
 # The resizer sees the nets of its new buffers through wire load models
@@ -94,20 +64,31 @@ repair_design -slew_margin $::env(STRIP_ECO_SLEW_MARGIN) -cap_margin $::env(STRI
 repair_timing -hold -hold_margin $::env(STRIP_ECO_HOLD_MARGIN_PS) -max_buffer_percent 25 -skip_pin_swap
 strip_legalize $before
 
+# Nets whose pins changed
 set changed 0
+set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name]
-      || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    incr changed
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] 1
+    }
   }
 }
-puts "eco: $changed cells new, resized or moved"
+puts "eco: $changed cells new, resized or moved, [dict size $touched] nets touched"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-# With the old wires in place, the detailed router ended its first pass with
-# 397,603 violations, against 3,311 in the first route, so every signal and
-# clock net loses its wires and is routed again along the new guides.
+# Every signal and clock net is routed again along the new guides. With only
+# the touched nets stripped, the router's first pass ended with 409,411
+# violations and the run stopped on broken untouched nets (checkConnectivity
+# break on cfg_wdata_west[0], east_rx0_data[4] and 108 more), since the routed
+# database keeps no guides for the nets that the global router left alone.
 foreach net [$block getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

@@ -64,3 +64,5 @@ report_checks -path_delay min -scenes FF -group_path_count 10 -sort_by_slack -fo
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
 report_clock_skew -setup -digits 1 > $reports/final_skew.txt
 report_clock_skew -hold -digits 1 >> $reports/final_skew.txt
+source $flow_dir/port_clocks.tcl
+strip_report_port_clocks $reports/final_port_clocks.txt [strip_pe_insertion $pe_lib(SS)]
