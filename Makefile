@@ -131,3 +131,4 @@ clean::
 -include flow/ci.mk
 -include flow/model.mk
 -include flow/signoff.mk
+-include flow/handoff.mk

@@ -139,19 +139,56 @@ Port               Dir  Function
 TAP instructions
 ----------------
 
-The instruction register has 4 bits and captures ``0101``. IDCODE is loaded
-at reset. Codes not listed select BYPASS.
+The TAP has a 4-bit instruction register and no boundary register. Every
+register shifts least significant bit first, so the bit on ``tdi`` enters at
+the top of the selected register and bit 0 leaves on ``tdo``. Capture-IR
+loads ``0101``, and Test-Logic-Reset, reached by ``trst_n`` or by five
+``tck`` cycles with ``tms`` high, loads IDCODE. The four data registers share
+one 35-bit shift register, whose length follows the instruction. The codes
+and lengths below are those of ``rtl/jtag_tap.v``.
 
-======  ================  ======  ==========================================
-Code    Instruction       Length  Data register
-======  ================  ======  ==========================================
-0001    IDCODE            32      ``0x10008001``
-1111    BYPASS            1       captures 0
-1000    MBIST_CTRL        1       bit 0: MBIST request, taken at Update-DR; captures the request
-1001    MBIST_STATUS      35      captured at Capture-DR, read only
-======  ================  ======  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 8 32 32
 
-MBIST_STATUS bits:
+   * - Code
+     - Instruction
+     - Length
+     - Capture-DR loads
+     - Update-DR
+   * - 0001
+     - IDCODE
+     - 32
+     - ``0x10008001``
+     - no effect
+   * - 1000
+     - MBIST_CTRL
+     - 1
+     - the MBIST request as it stands
+     - bit 0 becomes the MBIST request
+   * - 1001
+     - MBIST_STATUS
+     - 35
+     - the MBIST status, each bit through a two-flop synchronizer on ``tck``
+     - no effect
+   * - any other (0000, 1111 among them)
+     - BYPASS
+     - 1
+     - 0
+     - no effect
+
+IDCODE fields:
+
+=======  ========  ====================================
+Bits     Value     Field
+=======  ========  ====================================
+31:28    0x1       version
+27:12    0x0008    part number
+11:1     0x000     manufacturer
+0        1         fixed by IEEE 1149.1
+=======  ========  ====================================
+
+MBIST_STATUS fields:
 
 =======  ============================================================
 Bits     Meaning
@@ -164,12 +201,35 @@ Bits     Meaning
 
 Macro m: 0 is scratchpad bank 0 (west), 1 is scratchpad bank 1 (east), 2 is
 field SRAM 0 (lane 0) and 3 is field SRAM 1 (lane 1). A flag is set when any
-read of that macro gave a wrong bit, and is valid once done is set.
+read of that macro gave a wrong bit, and is valid once done is set. A core
+reset clears the whole status, and a TAP reset clears only the request.
 
-To run MBIST: halt every PE (CTRL.run clear), shift MBIST_CTRL with 1, then
-poll MBIST_STATUS until done is set. A new test needs the request to go back
-to 0 and then to 1, and a core reset clears the arm bit, so a request that was
-left high does not start a test after the reset.
+Running MBIST
+~~~~~~~~~~~~~
+
+1. Halt every PE: write CTRL with run clear in each PE window and wait until
+   STATUS bit 0 (halted) reads 1.
+2. Load MBIST_CTRL and shift a 1 into it. The request is set at Update-DR,
+   and its rising edge, synchronized to ``clk``, arms the controller. The
+   captured bit shows the request as it stood, and if it was already 1, shift
+   a 0 through Update-DR first.
+3. Load MBIST_STATUS and repeat Capture-DR and Shift-DR until bit 1 (done)
+   reads 1. A poll may shift only bits 2:0 and leave through Exit1-DR.
+4. Shift all 35 bits. The test passed when bits 2:0 read ``010`` (done, not
+   busy, not refused) and bits 34:3 read zero. With refused set, a PE was
+   running and no test took place.
+5. Shift a 0 into MBIST_CTRL, so that the next test can start, and reload the
+   pools, since March C- leaves every macro at zero.
+
+A core reset clears the arm bit, so a request that was left high starts no
+test after the reset. The controller itself takes 2,560 cycles for the March
+operations, 16 for the halted flags to settle and 32 to drain the fail flags.
+The synchronizers in both directions and the polling add the rest. On the
+final netlists of strip run 4 (runs/strip_route_4.rst), our MBIST simulation
+(``scripts/mbist_netlist_sim.py``) saw done 2,784 core cycles after the
+Update-DR that set the request, with all 32 macros passing. It runs ``tck`` at
+50 MHz and polls every eight ``tck`` cycles (128 core cycles), so up to 128 of
+those cycles are polling.
 
 Register map
 ------------

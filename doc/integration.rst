@@ -1,0 +1,465 @@
+Wehrlite-PE integration notes
+=============================
+
+The strip is one hardened block (module ``strip``) of eight PEs in a row with
+a thin top level around them, and the chip places it sixteen times. Its
+north edge faces the memory-tile row, its south edge the next strip, and its
+east end continues the row. Inside, the west column holds the TAP, the MBIST
+controller, the AHB-Lite slave and the memory stream adapters, the gaps
+between PEs hold the link stages, and a 12 um channel along the north edge
+carries the clock trunk and the configuration bus. The behavior at the ports
+is specified in doc/interface.rst and the budgets are derived in
+doc/timing.rst. These notes add what the chip needs to place, clock, reset,
+constrain and test the strip.
+
+The figures below come from strip run 4 (runs/strip_route_4.rst), the last
+run on the strip's final netlist, and from its whole sign-off run. That run
+ends in SIGNOFF OPEN, so the strip is not signed off, and every figure here
+will be replaced by those of the closing run.
+
+Placement
+---------
+
+The outline is 705.888 x 142.560 um, fixed at RTL freeze. The core sits
+0.54 um inside the die on every side. Coordinates below are in the strip's
+own frame, with the origin at the south-west corner of the die, in R0. The
+PEs stand at x = 12.528 + 86.832 k um (k = 0 to 7), y = 0.576 um, each
+75.0 x 129.5 um, so gap k runs from x = 87.528 + 86.832 k to
+99.360 + 86.832 k um.
+
+Every signal pin sits on the die edge, on M4 or M6 at the west and east ends
+and on M5 or M7 at the north and south edges. The positions are those of the
+placed database of run 4 (build/strip/final.def). flow/strip/pins.tcl gives
+each group its region (the north edge west of PE0's east side for ``mem_*``
+and ``ahb_*``, the gap for each south link, and the whole east or west end),
+so the order within a group can move from run to run while the group stays
+in its region.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 10 28 12
+
+   * - Ports
+     - Edge
+     - Span (um)
+     - Layers
+   * - ``clk``
+     - north
+     - x = 352.956 (middle)
+     - M5
+   * - ``mem_rx0_*``, ``mem_rx1_*``, ``mem_tx0_*``, ``mem_tx1_*`` (272 pins)
+     - north
+     - x = 0.8 to 28.0
+     - M5, M7
+   * - ``ahb_*`` (97 pins)
+     - north
+     - x = 1.0 to 87.5
+     - M5, M7
+   * - ``south_rx0_*``, ``south_tx0_*`` (140 pins)
+     - south
+     - x = 87.6 to 99.3 (gap 0)
+     - M5, M7
+   * - ``south_rx1_*``, ``south_tx1_*``
+     - south
+     - x = 261.3 to 272.9 (gap 2)
+     - M5, M7
+   * - ``south_rx2_*``, ``south_tx2_*``
+     - south
+     - x = 435.0 to 446.6 (gap 4)
+     - M5, M7
+   * - ``south_rx3_*``, ``south_tx3_*``
+     - south
+     - x = 608.6 to 620.3 (gap 6)
+     - M5, M7
+   * - ``east_rx0_*``, ``east_rx1_*``, ``east_tx0_*``, ``east_tx1_*`` (280 pins)
+     - east
+     - y = 46.3 to 116.6
+     - M4, M6
+   * - ``hclk``, ``scan_en``, ``tck``
+     - west
+     - y = 140.940, 141.132, 141.228
+     - M4
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``, ``test_mode``, ``trst_n``
+     - west
+     - y = 129.4 to 130.6
+     - M6
+   * - ``tdi``, ``tdo``, ``tms``
+     - west
+     - y = 113.772, 104.848, 96.588
+     - M4, M6
+   * - ``rst_n``, ``hresetn``
+     - west
+     - y = 68.748, 68.652
+     - M4
+
+Every input is timed as driven by a ``BUFx2_ASAP7_75t_R`` and every output
+as loaded with 5 fF, so the chip should drive each input at least that
+strongly and buffer each output wire near the pin.
+
+The whole outline is a keep-out for chip cells and for chip signal wires. The
+PEs block M1 to M6, the top routes signals on M2 to M7, and M8 carries the
+strip's power straps from end to end. The link pins of two facing strips
+therefore meet in a routing channel between the outlines, and the chip must
+leave one there.
+
+Power
+-----
+
+The supply pins are the strip's M9 straps. The bumps stand in columns on a
+50 um pitch, VDD at x = 25, 125, ... 625 um and VSS at x = 75, 175, ...
+675 um, with pads at y = 20, 70 and 120 um, so a strip takes 21 bumps of each
+net. Under each column M9 has a band of five 2 um straps of the column's net,
+4 um apart, which reaches 9 um to either side of the column's center and runs
+the full core height. The chip's bumps must land on these bands, so a strip
+is placed with its columns on the chip's bump grid and with VDD and VSS in
+the columns above.
+
+M8 runs east to west in 2 um straps, VDD and VSS in turn every 3 um, and
+every band connects by vias to each M8 strap of its net that it crosses. M7
+straps of 0.544 um, every 10.8 um for each net, join M8 to the PEs' M6 grid
+and to the channels' own grid (flow/strip/pdn.tcl).
+
+Clocks
+------
+
+``clk`` enters at the middle of the north edge and feeds a balanced trunk in
+the north channel. ``hclk`` reaches only the AHB side of the bridge and
+``tck`` only the TAP, both in the west column. The three are asynchronous to
+each other in func, capture and mbist.
+
+The port budgets count from the mean clock arrival at the strip's registers,
+so the chip must treat that arrival as the insertion delay of the clock pin.
+The table gives it for each corner, from the whole sign-off run of run 4
+(func mode, with extracted parasitics and the routed PE's timing views), with
+the largest offset of a port register from that mean and the limit on it.
+
+=======  ===========  =========  =========  =========  =========================  ============
+Pin      Period (ps)  SS (ps)    TT (ps)    FF (ps)    Port registers, SS/TT/FF   Limit (ps)
+=======  ===========  =========  =========  =========  =========================  ============
+clk      1,250        550.9      413.3      334.3      50.5 / 41.2 / 35.3         62.5
+hclk     2,500        107.0      76.7       60.6       6.6 / 6.7 / 7.0            125
+tck      20,000       142.0      102.5      81.3       3.3 / 2.2 / 1.7            1,000
+=======  ===========  =========  =========  =========  =========================  ============
+
+The chip balances ``clk`` so that the mean arrival in each strip lines up
+with the registers at the far end of each of its links: the memory tiles at
+the stream ports and the neighboring strips at the south and east links.
+The insertion changes from 334 to 551 ps between FF and SS, so the balance
+must hold at every corner, not only at SS. Any difference between the two
+ends comes out of the link margins given under Links between strips.
+``hclk`` is balanced the same way against the AHB fabric, and ``tck``, with
+half a period of budget, needs no balance.
+
+In scan shift the tester pulses ``clk``, ``hclk`` and ``tck`` in phase at
+100 MHz, and the shift mode times every chain step between them on that
+assumption. The chip must deliver the three clocks to the strip's pins in
+phase, because a phase error at the pins comes out of the slack of these
+steps. In run 4 the smallest shift-mode slack between registers of two
+clocks is 4.2 ns (setup at SS, ``clk`` into ``hclk`` through a lockup latch),
+and from ``scan_en``, which is timed against ``clk``, into the ``hclk`` and
+``tck`` registers it is 267 ps (hold at FF). The second one sets what the chip
+may allow. Both come from an sta session of our own on the sign-off netlist
+and parasitics of run 4.
+
+``tdo`` leaves the strip from a rising-edge flop with the whole half period
+for the outside. The chip's TDO pin must retime it on the falling edge of
+``tck`` and drive only in Shift-IR and Shift-DR, as IEEE 1149.1 requires at
+the pin.
+
+Resets
+------
+
+Each domain has its own reset input, and the three can be asserted and
+released in any order. No port accepts a transfer while the logic behind it
+is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 32 40
+
+   * - Input
+     - Rule
+     - While asserted, at the ports
+     - After release
+   * - ``rst_n``
+     - Low for at least 8 ``clk`` cycles. It resets the PEs, the link
+       stages, the stream adapters, the core side of the AHB bridge and the
+       MBIST controller.
+     - ``_up`` and ``_sender_up`` low, ``_tx*_valid`` and ``_rx*_credit``
+       low, ``mem_rx*_ready`` and ``mem_tx*_valid`` low, every AHB access to
+       a PE gets ERROR, and MBIST_STATUS reads zero. The AHB side and the TAP
+       go on.
+     - The whole strip leaves reset in one cycle, four ``clk`` cycles after
+       ``rst_n`` rises, with every PE halted. The up bits rise one cycle
+       later, and once both up bits of a link are high its receiver returns
+       two credits. The pools and scratchpads keep their contents.
+   * - ``hresetn``
+     - Low for at least 5 ``hclk`` cycles. It resets the AHB side of the
+       bridge alone.
+     - ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY, and no transfer is taken.
+       An access in flight on the core side is finished there and its answer
+       dropped. The core ports go on.
+     - Transfers are taken from the third rising edge of ``hclk`` after
+       ``hresetn`` rises. The first one waits in wait states until the
+       handshake with the core side is done.
+   * - ``trst_n``
+     - Low at power-up. It acts with ``tck`` stopped and releases on
+       ``tck``.
+     - The TAP is in Test-Logic-Reset with IDCODE selected, the MBIST request
+       is cleared and ``tdo`` is low. A running MBIST test goes on.
+     - The TAP leaves Test-Logic-Reset no earlier than the third rising edge
+       of ``tck`` after ``trst_n`` rises, so ``tms`` stays high until then.
+
+The strip can be reset alone while its neighbors run. A link across its
+edge then loses the tokens in flight, and a reset of the receiving strip also
+loses those in its queue, but no credit is lost and no queue overflows (see
+Links between strips).
+
+Constraints
+-----------
+
+The constraints are handed over by mode as ``sdc/strip_func.sdc``,
+``strip_shift.sdc``, ``strip_capture.sdc`` and ``strip_mbist.sdc``. Each sets
+``sdc_mode`` and reads ``sdc/strip.sdc``, which is arranged by clock and then
+by interface. Read alone, ``sdc/strip.sdc`` is the flow's view, which also
+gives paths from ``scan_en`` and ``test_mode`` eight core cycles, and it is
+not a sign-off mode. Every mode has 40 ps of setup and 8 ps of hold
+uncertainty, a 5% derate early and late on cells and nets, and minimum port
+delays of 0.
+
+=======  =========================  ===========  =============  ==================
+Mode     Periods clk/hclk/tck (ps)  ``scan_en``  ``test_mode``  ``u_pe*/mbist_en``
+=======  =========================  ===========  =============  ==================
+func     1,250 / 2,500 / 20,000     0            0              0
+shift    10,000, one waveform       free         1              0
+capture  1,250 / 2,500 / 20,000     0            1              0
+mbist    1,250 / 2,500 / 20,000     0            0              free
+=======  =========================  ===========  =============  ==================
+
+The exceptions, each with its reason in the file:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Exception
+     - Modes
+     - Reason
+   * - ``set_max_delay -ignore_clock_latency`` of one period of its own
+       clock (1,250, 2,500 and 20,000 ps, and 10,000 ps in shift) from
+       ``rst_n``, ``hresetn`` and ``trst_n``, and no hold check
+     - all
+     - Asynchronous inputs, each into its own synchronizer. ``trst_n``
+       reaches only the clears of the TAP reset synchronizer, which
+       ``test_mode`` blocks in shift and capture.
+   * - ``set_max_delay -ignore_clock_latency 1250`` between ``clk`` and
+       ``hclk`` and between ``clk`` and ``tck``, both ways, and no hold check
+     - func, capture, mbist
+     - Every such path ends on a two-flop synchronizer or carries data that
+       a synchronized handshake holds still. There are no clock groups, so
+       nothing between the clocks is left unbounded.
+   * - ``set_false_path -hold`` from ``hclk`` to the D pins of
+       ``u_west/u_bridge``, from ``clk`` to those of ``u_west/u_ahb``, from
+       ``tck`` to the MBIST request synchronizer and from ``clk`` to the TAP
+       status synchronizers
+     - shift
+     - These functional crossings end on D pins, which capture nothing while
+       ``scan_en`` is high. Chain steps arrive on scan inputs and keep both
+       checks.
+
+Port budgets
+------------
+
+The budgets are those of doc/timing.rst, section Strip port budgets, each an
+input or output delay against the mean clock arrival. The figures are the
+worst slack of each group in func mode, setup at SS and hold at FF, from the
+timing tables of the whole sign-off run of run 4. An sta session of our own on
+the same netlist and parasitics agrees with them within 1 ps.
+
+==============================  =====  ===========  ==========  ==========  ==========  ==========
+Ports                           Clock  Budget (ps)  Setup in    Setup out   Hold in     Hold out
+==============================  =====  ===========  ==========  ==========  ==========  ==========
+``mem_*``                       clk    450          +230.0      +391.1      -2.3        +91.1
+``south_*``                     clk    500          +76.9       +352.4      +13.3       +16.3
+``east_*``                      clk    625          +2.1        +396.1      +37.6       +17.7
+``ahb_*``                       hclk   1,000        +1,159.5    +1,227.1    +11.4       +58.2
+``tms``, ``tdi``, ``tdo``       tck    10,000       +9,631.9    +9,666.0    +37.5       +110.3
+``scan_*``, ``test_mode``       clk    625          +268.8      +352.0      +16.8       +67.6
+==============================  =====  ===========  ==========  ==========  ==========  ==========
+
+In shift every port has half the 10 ns period (5,000 ps). The hold miss on
+``mem_*`` is ``mem_rx0_data[3]`` into ``u_west/u_rx0``, one of the open items
+below. Until it is fixed the memory tile must hold that bit 2.3 ps past the
+strip's mean clock arrival at FF.
+
+Links between strips
+--------------------
+
+Each south link joins a strip to the strip that faces its south edge, and each
+east link joins it to the strip at its east end. Which link number on the far
+side a link meets is the chip's choice, since the sending and receiving pins
+of each link number share one span. A link is wired as follows, with no logic
+and no flop on the way:
+
+===========================  ====  ===========================
+Sending strip                Dir   Receiving strip
+===========================  ====  ===========================
+``*_txK_valid``              ->    ``*_rxJ_valid``
+``*_txK_data[65:0]``         ->    ``*_rxJ_data[65:0]``
+``*_txK_sender_up``          ->    ``*_rxJ_sender_up``
+``*_txK_credit``             <-    ``*_rxJ_credit``
+``*_txK_up``                 <-    ``*_rxJ_up``
+===========================  ====  ===========================
+
+Four-cycle rule. A token must trigger the neighboring PE within four cycles,
+so a link gains no stage. The sending strip registers the token and the
+returning credit, and the receiving strip takes both into a PE without a
+stage, so a token crosses exactly one stage on every link. A flop added on
+the chip's wire breaks the rule and also slows the credit loop, on which the
+issue rate of 1.0 depends.
+
+Credits. Every credit counter resets to zero. A receiver owes its sender one
+credit for each free entry of its two-entry queue, two after a reset, and
+returns at most one a cycle, only while ``_sender_up`` is high. A sender sends
+only with a credit and only while ``_up`` is high, and holds its counter at
+zero while ``_up`` is low.
+
+Reset order. Either strip may be reset alone, in any order and at any time,
+provided that the core reset lasts at least four ``clk`` cycles at the link
+flops of both strips. The eight-cycle rule on ``rst_n`` gives at least seven.
+A reset loses the tokens in flight and, at the receiver, those in its queue,
+so the far end sees a gap in the stream, never a duplicate or a token out of
+order.
+
+Margins. The two strips' internal delays on a link come from their setup
+slacks, so the wire delay plus the amount by which the sender's clock is late
+must stay within the sum of both budgets and both setup slacks, less the
+period and the setup uncertainty. For hold, the receiver's clock may be late
+by the two hold slacks plus the 8 ps of uncertainty, plus the wire's own
+minimum delay. With the worst pins of run 4 (which lie on different links, so
+a real link has at least this):
+
+=====  ==============================================  ===============================
+Link   Wire and late sender clock, setup at SS         Late receiver clock, hold at FF
+=====  ==============================================  ===============================
+South  219 ps (500 + 500 + 352.4 + 76.9 - 1,210)       38 ps plus the wire
+East   438 ps (625 + 625 + 396.1 + 2.1 - 1,210)        63 ps plus the wire
+=====  ==============================================  ===============================
+
+Scan
+----
+
+The strip has four chains from ``scan_in[c]`` to ``scan_out[c]``, all at the
+west end. Chain c runs east through PE chain c of PE0 to PE7, back west
+through PE chain c+4 of PE7 to PE0, and picks up a quarter of the top's
+flops in the west column, the gaps, the north channel and the east column on
+the way. In run 4
+the chains hold 8,460, 8,457, 8,446 and 8,441 flops and 132 ``DLLx1`` lockup
+latches: 8 at a crossing between clocks in the west column, 4 where a
+``tck`` run enters PE0, and 120 at a PE boundary. A lockup latch adds no
+shift cycle.
+
+The chain map is written by ``make chain-map`` (``scripts/chain_map.py``) from
+the stitch's chain files and the final netlists of both levels, into
+``build/handoff/strip/chain_map.txt`` and ``build/handoff/pe/chain_map.txt``
+(another folder with ``CHAIN_MAP_OUT``). The script walks every chain through
+the netlist and stops on any difference from the chain file. It is a
+comma-separated text with one row for each flop and lockup latch in shift
+order:
+
+==========  ==================================================================
+Column      Contents
+==========  ==================================================================
+chain       chain number c
+position    shift position of a flop, 0 next to ``scan_in[c]``; a latch repeats
+            the position of the flop before it
+element     ``flop`` or ``lockup``
+instance    instance name, with the PE instance in front for a PE's flop
+cell        the library cell
+domain      ``clk``, ``hclk`` or ``tck``, traced from the clock pin to the port
+inverted    1 where the bit at ``scan_in[c]`` reaches the flop inverted
+reason      for a latch, the domain crossing or partition crossing that it covers
+==========  ==================================================================
+
+For example, the first crossing of chain 0 in run 4 reads::
+
+    0,226,flop,u_west/u_bridge/rdata_q[25]$_SDFFE_PP0P_,SDFHx1_ASAP7_75t_L,clk,0,
+    0,226,lockup,scan_lockup_0,DLLx1_ASAP7_75t_R,clk,,domain crossing clk to hclk
+    0,227,flop,u_west/u_ahb/hold_wdata[18]$_DFFE_PP_,SDFHx1_ASAP7_75t_L,hclk,1,
+
+Shift. ``test_mode`` is high for the whole scan session, which holds the TAP's
+asynchronous reset inactive, and ``rst_n`` and ``hresetn`` are held high.
+With ``scan_en`` high the tester pulses ``clk``, ``hclk`` and ``tck`` in phase
+at 100 MHz. Counted from the strip's mean clock arrival, the inputs may
+change from a rising edge until 5 ns after it, and ``scan_out`` is valid from
+5 ns after the edge until the next one. Every flop
+drives the chain from QN, so a bit reaches ``scan_out`` after as many shifts
+as the chain has flops, inverted when the last row of the chain reads 0 in
+the inverted column. One load takes 8,460 shifts, or 84.6 us. Our shift
+simulation (``scripts/scan_shift_sim.py``) passes all four chains on the
+final netlists of run 4.
+
+Capture. ``scan_en`` falls and settles as it would within a shift cycle, and
+the capture pulses follow at the functional periods (1.25 ns on ``clk``,
+2.5 ns on ``hclk`` and 20 ns on ``tck``). In capture the clocks are asynchronous as in func, so a
+path between two of them is bounded for setup only. A pattern therefore
+pulses one clock per capture, or masks the flops that take data from another
+clock. ``scan_en`` then rises again for the unload.
+
+MBIST
+-----
+
+MBIST runs with ``test_mode`` and ``scan_en`` low and is driven entirely
+through the TAP. The instruction codes, the register lengths and fields and
+the sequence that starts a test and reads its result are in doc/interface.rst,
+section TAP instructions. Every PE must be halted first, and the pools must be
+reloaded afterwards, because March C- leaves every macro at zero. On the final
+netlists of run 4 our MBIST simulation passes all 32 macros, with done read
+2,784 core cycles after the request, against the specification's limit of
+10,000.
+
+Power and IR drop
+-----------------
+
+The power figures come from the workload run (full-array streaming
+multiply-accumulate at 800 MHz, TT, 0.7 V). The IR analysis is static, with
+ideal supplies at three points under each bump, and the specification's
+3% at 1.25 times peak power is shared as 0.5% for the PE and 1.9% for the top
+at the workload's power.
+
+==========================================  ======================  ======================================
+Figure                                      Value                   Run
+==========================================  ======================  ======================================
+Strip power, workload                       158.2 mW                whole sign-off run of run 4
+Eight PEs, within it                        150.2 mW (18.77 each)   each PE's own, runs/pe_signoff_1.rst
+Top level, within it                        8.0 mW (3.5 clock)      whole sign-off run of run 4
+IR drop, top, bumps to PE pins              1.40% VDD (9.80 mV),    whole sign-off run of run 4
+                                            1.42% VSS (9.93 mV)
+IR drop, PE                                 0.42% (2.95 mV)         runs/pe_signoff_1.rst
+==========================================  ======================  ======================================
+
+The two drops add to 1.84% against 2.4%. Scaled to 1.25 times the workload's
+power they reach 2.3%, which leaves 0.7% of the 3% for the chip above the
+bumps. Paths and power through the SRAMs rest on their typical-only views, so
+these figures are estimates.
+
+Open items
+----------
+
+- Hold at FF misses by 6.2 ps in func on three endpoints: a scan step inside
+  ``u_north6`` and ``mem_rx0_data[3]`` into both entries of ``u_west/u_rx0``
+  (-2.3 and -1.3 ps). One endpoint misses by 1.1 ps at TT.
+- Flat timing through every PE copy (runs/strip_flat_2.rst) shows hold between
+  registers at -16.3 ps at SS, from a PE output register into ``u_gap2``, and
+  -6.2 ps at FF. The PE's timing view gives one clock-to-output arc per pin,
+  from the slow path, so the strip's own hold checks from PE outputs are some
+  14 ps optimistic.
+- The clock balance step measures only the scalar registers of each tap, so
+  the west column comes out late against the register mean. Its port
+  registers stay within the 62.5 ps limit (50.5 ps at SS).
+- Hold inside the PE has 0.3 ps at FF (runs/pe_signoff_1.rst).
+- The sign-off command's well-tap check counts none of the taps inside the PE
+  copies, which is a fault of the command. Our own ``scripts/check_wells.py``
+  stands in and finds every n-well tapped.
+- One mutant of the strip survives, an output queue's ``count_two`` inverted
+  in the load of its second entry, which no test can show.

@@ -1,0 +1,2 @@
+# Abstract written without its supply pins
+/^  PIN VDD$/,/^  END VSS$/d
