@@ -9,7 +9,8 @@ check-floorplan-pe:
 	$(CHECK_FLOORPLAN) --pe $(or $(PE_BUILD),build/pe)/place.odb
 
 # Own checks of the targets that sign-off does not measure
-.PHONY: check-scan-pe check-scan-strip check-x-reset check-mbist check-cells check-wells checks-selftest
+.PHONY: check-scan-pe check-scan-strip check-x-reset check-mbist check-cells check-cells-final check-wells check-gds-hierarchy \
+	check-ir-hierarchy checks-selftest
 
 CHECK_PE_NETLIST ?= $(PE_BUILD)/place.v
 
@@ -30,10 +31,36 @@ check-cells:
 	$(STRIP_OPENROAD) -python scripts/count_cells.py --pe $(PE_BUILD)/place.odb --pe-chains $(PE_BUILD)/scan_chains.txt \
 		--strip $(STRIP_BUILD)/place.odb --strip-chains build/checks/scan_strip/lengths.txt
 
+check-cells-final:
+	$(STRIP_OPENROAD) -python scripts/count_cells.py --final --pe $(PE_BUILD)/final.odb --pe-chains $(PE_BUILD)/scan_chains.txt \
+		--strip $(STRIP_BUILD)/final.odb --strip-chains build/checks/scan_strip/lengths.txt
+
 check-wells:
 	@mkdir -p build/checks/wells
 	$(PYTHON_EXE) scripts/check_wells.py $(STRIP_BUILD)/final.gds strip | tee build/checks/wells/strip.txt
 	$(PYTHON_EXE) scripts/check_wells.py $(PE_BUILD)/final.gds pe | tee build/checks/wells/pe.txt
 
+check-gds-hierarchy:
+	@mkdir -p build/checks/gds_hierarchy
+	$(PYTHON_EXE) scripts/check_gds_hierarchy.py $(STRIP_BUILD)/final.gds $(PE_BUILD)/final.gds $(STRIP_BUILD)/final.def \
+		| tee build/checks/gds_hierarchy/strip.txt
+
+# Static IR drop of both levels added up, from the sign-off reports
+IR_PE_REPORT ?= build/signoff/pe/report.json
+IR_STRIP_REPORT ?= build/signoff/strip/report.json
+
+check-ir-hierarchy:
+	scripts/ir_hierarchy.py --pe $(IR_PE_REPORT) --strip $(IR_STRIP_REPORT)
+
 checks-selftest:
 	scripts/checks_selftest.py
+
+# Chain maps of both levels for hand-off, from the stitch's chain files and the final netlists
+.PHONY: chain-map
+CHAIN_MAP_OUT ?= build/handoff
+
+chain-map:
+	scripts/chain_map.py --level pe --chains $(PE_BUILD)/scan_chains.txt --netlist $(PE_BUILD)/final.v \
+		--out $(CHAIN_MAP_OUT)/pe/chain_map.txt
+	scripts/chain_map.py --level strip --chains $(STRIP_BUILD)/scan_chains.txt --netlist $(STRIP_BUILD)/final.v \
+		--pe-chains $(PE_BUILD)/scan_chains.txt --pe-netlist $(PE_BUILD)/final.v --out $(CHAIN_MAP_OUT)/strip/chain_map.txt

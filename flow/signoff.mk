@@ -1,6 +1,6 @@
-# Sign-off of both levels from a clean checkout, and the hand-off views
+# Sign-off of both levels from a clean checkout, and the release
 
-.PHONY: signoff signoff-pe signoff-strip signoff-own signoff-flat views
+.PHONY: signoff signoff-pe signoff-strip signoff-own signoff-flat flat-timing release
 
 SIGNOFF_PE_VIEWS = STRIP_PE_LEF=$(PE_BUILD)/pe_final.lef STRIP_PE_LIB=$(PE_BUILD)/pe_final_ss.lib
 
@@ -19,26 +19,31 @@ signoff-strip: signoff-pe
 signoff-own: signoff-strip
 	$(MAKE) check-scan-pe check-mbist check-x-reset CHECK_PE_NETLIST=$(PE_BUILD)/final.v
 	$(MAKE) check-mbist CHECK_PE_NETLIST=$(PE_BUILD)/final.v CHECK_STRIP_NETLIST="--netlist $(STRIP_BUILD)/final.v"
-	$(MAKE) check-scan-strip check-cells check-wells
+	$(MAKE) check-scan-strip check-cells-final check-wells check-gds-hierarchy check-ir-hierarchy
 
 # Flat timing through every PE copy, from the sign-off netlists and parasitics
+# Each run takes some 10 GB, so they go one at a time.
+FLAT_OUT ?= build/flat
+FLAT_MODES ?= func shift capture mbist
+FLAT_PE_OUT ?= build/signoff/pe
+FLAT_STRIP_OUT ?= build/signoff/strip
+
 signoff-flat: signoff-strip
-	@mkdir -p build/flat
-	for corner in SS FF; do \
-		FLOW_CORNER=$$corner FLAT_MODE=func PE_OUT=build/signoff/pe STRIP_OUT=build/signoff/strip \
-			sta -no_init -exit scripts/flat_timing.tcl > build/flat/func_$$corner.rpt 2>&1 || exit 1; \
-		grep -A2 "^flat " build/flat/func_$$corner.rpt; \
-	done
+	$(MAKE) flat-timing
 
-# Hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC of each level
-HANDOFF = build/handoff
+flat-timing:
+	@mkdir -p $(FLAT_OUT)
+	@status=0; \
+	for mode in $(FLAT_MODES); do \
+		for corner in SS FF; do \
+			echo "flat timing $$mode $$corner"; \
+			FLOW_CORNER=$$corner FLAT_MODE=$$mode PE_OUT=$(FLAT_PE_OUT) STRIP_OUT=$(FLAT_STRIP_OUT) \
+				sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_OUT)/$${mode}_$$corner.rpt 2>&1 || status=1; \
+		done; \
+	done; \
+	scripts/flat_summary.py $(FLAT_OUT) --modes $(FLAT_MODES) | tee $(FLAT_OUT)/summary.txt || status=1; \
+	exit $$status
 
-views: signoff-strip
-	@mkdir -p $(HANDOFF)/pe $(HANDOFF)/strip
-	cp $(PE_BUILD)/final.gds $(PE_BUILD)/pe_final.lef $(PE_BUILD)/pe_final_ss.lib $(PE_BUILD)/pe_final_tt.lib \
-		$(PE_BUILD)/pe_final_ff.lib build/signoff/pe/layout/final.v $(PE_BUILD)/scan_chains.txt $(HANDOFF)/pe/
-	cp build/signoff/pe/parasitics/SS.spef $(HANDOFF)/pe/pe.spef
-	cp sdc/pe*.sdc $(HANDOFF)/pe/
-	cp $(STRIP_BUILD)/final.gds build/signoff/strip/layout/final.v $(STRIP_BUILD)/scan_chains.txt $(HANDOFF)/strip/
-	cp build/signoff/strip/parasitics/SS.spef $(HANDOFF)/strip/strip.spef
-	cp sdc/strip*.sdc $(HANDOFF)/strip/
+# Hand-off views from the signed-off databases (flow/handoff.mk)
+release: signoff
+	$(MAKE) views

@@ -1,4 +1,4 @@
-"""Placed cell counts, SLVT share and chain balance of the PE and strip (run with openroad -python)."""
+"""Cell counts, SLVT share and chain balance of the placed or final PE and strip (run with openroad -python)."""
 import argparse
 import os
 import sys
@@ -37,8 +37,9 @@ def load(path, lefs):
 
 
 def cells(block):
-    """Placed standard cells, without macros, hardened blocks, taps, fillers and decaps."""
+    """Placed standard cells and their areas in um2, without macros, hardened blocks, taps, fillers and decaps."""
     counted = []
+    micron = block.getDbUnitsPerMicron()
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock() or master.getType() in ("CORE_WELLTAP", "CORE_SPACER"):
@@ -47,7 +48,7 @@ def cells(block):
             continue
         if inst.getPlacementStatus() in ("NONE", "UNPLACED"):
             continue
-        counted.append(master.getName())
+        counted.append((master.getName(), master.getWidth() * master.getHeight() / micron / micron))
     return counted
 
 
@@ -75,6 +76,8 @@ def main():
     parser.add_argument("--pe-chains", help="PE chain map or chain lengths")
     parser.add_argument("--strip-chains", help="strip chain map or chain lengths")
     parser.add_argument("--lef", action="append", default=[], help="extra LEF for a DEF (the PE's, under the strip)")
+    parser.add_argument("--final", action="store_true",
+                        help="final databases: report the cell count against the estimate without judging it")
     args = parser.parse_args()
     if not args.pe and not args.strip:
         parser.error("give --pe, --strip or both")
@@ -90,20 +93,31 @@ def main():
             continue
         print(f"{level}: {path}")
 
-        # Placed cells against the estimate
+        # Cells against the estimate
+        # The estimate is tracked on the placed database. Hold and ECO buffers come later, so a final count is
+        # only reported.
         masters = cells(block)
         count = len(masters)
         deviation = 100.0 * (count - ESTIMATE[level]) / ESTIMATE[level]
-        status = "PASS" if 0 < count <= ESTIMATE[level] else "FAIL"
+        if args.final:
+            status = "PASS" if count else "FAIL"
+            print(f"{status} {level} cells: {count} cells in the final database, estimate {ESTIMATE[level]}, "
+                  f"{deviation:+.1f}% (judged on the placed database)")
+        else:
+            status = "PASS" if 0 < count <= ESTIMATE[level] else "FAIL"
+            print(f"{status} {level} cells: {count} placed cells, estimate {ESTIMATE[level]}, {deviation:+.1f}%")
         misses += status == "FAIL"
-        print(f"{status} {level} cells: {count} placed cells, estimate {ESTIMATE[level]}, {deviation:+.1f}%")
 
-        # SLVT share
-        slvt = sum(name.endswith("_SL") for name in masters)
+        # SLVT share of the cells, and of their area for reference
+        slvt = sum(name.endswith("_SL") for name, _ in masters)
         share = 100.0 * slvt / count if count else 100.0
+        area = sum(size for _, size in masters)
+        slvt_area = sum(size for name, size in masters if name.endswith("_SL"))
+        area_share = 100.0 * slvt_area / area if area else 100.0
         status = "PASS" if count and share <= SLVT_LIMIT_PCT else "FAIL"
         misses += status == "FAIL"
-        print(f"{status} {level} slvt: {slvt} of {count} cells, {share:.1f}% (at most {SLVT_LIMIT_PCT:.0f}%)")
+        print(f"{status} {level} slvt: {slvt} of {count} cells, {share:.1f}% (at most {SLVT_LIMIT_PCT:.0f}%); "
+              f"{slvt_area:.1f} of {area:.1f} um2 of cell area, {area_share:.1f}%")
 
         # Chain balance
         if not chains_path:

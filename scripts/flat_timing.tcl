@@ -3,6 +3,8 @@
 # so this run reads both final netlists and every copy's own parasitics.
 # Environment: FLOW_CORNER (SS or FF), FLAT_MODE (func, shift, capture or
 # mbist), PE_OUT and STRIP_OUT (sign-off output folders of the two levels).
+# The last lines read 'flat MODE CORNER setup|hold SCOPE SLACK_PS START END',
+# which scripts/flat_summary.py collects.
 
 set corner $::env(FLOW_CORNER)
 set ::env(FLOW_VT) "LVT RVT SLVT"
@@ -32,32 +34,88 @@ foreach pe [get_cells u_pe*] {
 
 # Constraints of the mode, with the clock tree built
 set sdc_mode $::env(FLAT_MODE)
+if {$sdc_mode ni {func shift capture mbist}} {
+    error "flat_timing: unknown mode $sdc_mode"
+}
 set ::clock_tree_built 1
 source sdc/strip.sdc
 set_propagated_clock [all_clocks]
 
-# Results
+# Reports
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded
-puts "flat $sdc_mode $corner"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# Between registers
-# The port budgets count from the mean clock arrival of every register that
-# the session sees, and flat that mean takes in the PEs' registers too, so
-# port paths read differently here than at the strip alone. Paths between
-# registers, across the PE boundary among them, carry no such reference.
-set registers [all_registers]
-foreach side {max min} {
-    set paths [find_timing_paths -from $registers -to $registers -path_delay $side -group_path_count 1 -sort_by_slack]
+proc worst_path {label side args} {
+    set paths [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack {*}$args]
     if {[llength $paths] == 0} {
-        error "flat_timing: no $side path between registers"
+        error "flat_timing: no path for $label"
     }
-    set path [lindex $paths 0]
-    puts [format "flat $sdc_mode $corner between registers %s %.1f ps, %s to %s" $side \
-        [get_property $path slack] [get_full_name [get_property $path startpoint]] \
-        [get_full_name [get_property $path endpoint]]]
+    return [lindex $paths 0]
 }
-report_checks -path_delay min -from $registers -to $registers -group_path_count 3 -format full_clock_expanded
+
+# One summary line, and the path in full above the summary
+proc summary_line {check scope path} {
+    puts "\nWorst $check path, $scope"
+    sta::set_report_path_format full_clock_expanded
+    sta::report_path_end $path
+    return [format "flat %s %s %s %s %.1f %s %s" $::sdc_mode $::corner $check $scope [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+# All paths and paths between registers
+# Setup is judged at SS and hold at every corner. The port budgets count from
+# the mean clock arrival of every register that the session sees, and flat
+# that mean takes in the PEs' registers too, so port paths read differently
+# here than at the strip alone. Paths between registers carry no such
+# reference.
+set registers [all_registers]
+set checks {hold min}
+if {$corner eq "SS"} {
+    set checks {setup max hold min}
+}
+set lines {}
+foreach {check side} $checks {
+    lappend lines [summary_line $check all [worst_path "$check, all" $side]]
+    set path [worst_path "$check between registers" $side -from $registers -to $registers]
+    lappend lines [summary_line $check registers $path]
+}
+
+# Hold inside the PE copies
+foreach register $registers {
+    if {[regexp {^(u_pe\d+)/} [get_full_name $register] -> pe]} {
+        lappend pe_registers($pe) $register
+    }
+}
+set copies [llength [get_cells u_pe*]]
+if {$copies == 0 || [array size pe_registers] != $copies} {
+    error "flat_timing: registers found in [array size pe_registers] of $copies PE copies"
+}
+set pe_all {}
+foreach pe [array names pe_registers] {
+    lappend pe_all {*}$pe_registers($pe)
+}
+set internal [worst_path "hold between PE registers" min -from $pe_all -to $pe_all]
+regexp {^(u_pe\d+)/} [get_full_name [get_property $internal startpoint]] -> start_pe
+regexp {^(u_pe\d+)/} [get_full_name [get_property $internal endpoint]] -> end_pe
+# The worst path between PE registers may run from one copy to another, and
+# then each copy is searched on its own.
+if {$start_pe ne $end_pe} {
+    set internal ""
+    foreach pe [lsort [array names pe_registers]] {
+        set path [worst_path "hold inside $pe" min -from $pe_registers($pe) -to $pe_registers($pe)]
+        if {$internal eq "" || [get_property $path slack] < [get_property $internal slack]} {
+            set internal $path
+        }
+    }
+}
+lappend lines [summary_line hold pe-internal $internal]
+
+# Hold across a PE boundary, between registers
+set boundary [worst_path "hold across a PE boundary" min -from $registers -to $registers -through [get_pins u_pe*/*]]
+lappend lines [summary_line hold pe-boundary $boundary]
+
+puts ""
+foreach line $lines {
+    puts $line
+}
