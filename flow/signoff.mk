@@ -2,18 +2,21 @@
 
 .PHONY: signoff signoff-pe signoff-strip signoff-own signoff-flat flat-timing release
 
+# Cores for each sign-off run
+SIGNOFF_FLAGS ?= -j 8
+
 SIGNOFF_PE_VIEWS = STRIP_PE_LEF=$(PE_BUILD)/pe_final.lef STRIP_PE_LIB=$(PE_BUILD)/pe_final_ss.lib
 
 signoff: signoff-pe signoff-strip signoff-own signoff-flat
 
 signoff-pe:
 	$(MAKE) pe-finish pe-final-views
-	signoff run signoff/pe.toml
+	signoff run $(SIGNOFF_FLAGS) signoff/pe.toml
 
 # The strip is built on the routed PE's views and GDS.
 signoff-strip: signoff-pe
 	$(MAKE) strip-gds $(SIGNOFF_PE_VIEWS)
-	signoff run signoff/strip.toml
+	signoff run $(SIGNOFF_FLAGS) signoff/strip.toml
 
 # Our own checks on the final netlists
 signoff-own: signoff-strip
