@@ -118,6 +118,29 @@ sign-off found in shift mode (runs/pe_route_2.rst). The minimum delays are 0,
 and the top fixes any hold shortfall on its own side, where the PE's Liberty
 view gives the real hold times of its pins.
 
+PE timing views
+---------------
+
+The strip times each PE through a Liberty view of the routed PE, written at
+one corner per session (``flow/common/timing_view.tcl``). OpenSTA's
+``write_timing_model`` gives every output a single clock-to-output arc taken
+from the slowest path, and computes the input checks without the PE's own
+derates. The strip derates the view's delay arcs like any cell but never its
+check arcs. We therefore measure, in the same session, the earliest and latest
+arrival at every output and the derated setup and hold margin at every input,
+and rewrite the view with both. Each output arc gets an early twin marked
+``sdf_cond : "early"``, because OpenSTA keeps only the first of two plain
+timing groups between the same pins but takes the minimum over distinct ones.
+The view is written without ``set_driving_cell`` and ``set_load``, which would
+otherwise be counted into every arc.
+
+The strip's clock tree balances the PEs against the mean arrival of its own
+registers, with each PE counted at its clock pin plus the view's
+``max_clock_tree_path``. No lead is given to the PEs. The earlier lead of
+45 ps covered vias down to a 594 fF clock pin of the placed view, which the
+routed view no longer has, and at the routed strip it became real skew on
+every path from a PE output into a gap.
+
 Exceptions
 ----------
 

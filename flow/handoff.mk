@@ -25,7 +25,7 @@ $(HANDOFF_WORK)/inputs/%.sha: handoff-FORCE
 .PRECIOUS: $(HANDOFF_WORK)/inputs/%.sha
 
 HANDOFF_FILES = $(foreach level,pe strip,\
-	$(addprefix $(HANDOFF)/$(level)/$(level),.gds .lef .v _scan_chains.txt \
+	$(addprefix $(HANDOFF)/$(level)/$(level),.gds .lef .v _chain_map.txt \
 		$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
 		$(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)))
 
@@ -154,14 +154,18 @@ $(HANDOFF_STRIP)/strip_%.lib: $(call handoff_input,$(STRIP_BUILD)/final.odb) $(H
 		$(HANDOFF_SESSION) flow/handoff/liberty.tcl >$(HANDOFF_WORK)/strip_liberty_$*.log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/strip_liberty_$*.log; exit 1; }
 
-# Scan chain maps
-$(HANDOFF_PE)/pe_scan_chains.txt: $(call handoff_input,$(PE_BUILD)/scan_chains.txt)
+# Scan chain maps: chain, position, instance, clock domain and each lockup latch with its reason
+$(HANDOFF_PE)/pe_chain_map.txt: $(call handoff_input,$(PE_BUILD)/scan_chains.txt) $(call handoff_input,$(PE_BUILD)/final.v) \
+		scripts/chain_map.py
 	@mkdir -p $(@D)
-	cp $(PE_BUILD)/scan_chains.txt $@
+	scripts/chain_map.py --level pe --chains $(PE_BUILD)/scan_chains.txt --netlist $(PE_BUILD)/final.v --out $@
 
-$(HANDOFF_STRIP)/strip_scan_chains.txt: $(call handoff_input,$(STRIP_BUILD)/scan_chains.txt)
+$(HANDOFF_STRIP)/strip_chain_map.txt: $(call handoff_input,$(STRIP_BUILD)/scan_chains.txt) \
+		$(call handoff_input,$(STRIP_BUILD)/final.v) $(call handoff_input,$(PE_BUILD)/scan_chains.txt) \
+		$(call handoff_input,$(PE_BUILD)/final.v) scripts/chain_map.py
 	@mkdir -p $(@D)
-	cp $(STRIP_BUILD)/scan_chains.txt $@
+	scripts/chain_map.py --level strip --chains $(STRIP_BUILD)/scan_chains.txt --netlist $(STRIP_BUILD)/final.v \
+		--pe-chains $(PE_BUILD)/scan_chains.txt --pe-netlist $(PE_BUILD)/final.v --out $@
 
 # Manifest
 $(HANDOFF)/manifest.txt: $(HANDOFF_FILES) handoff-FORCE

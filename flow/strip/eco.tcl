@@ -60,6 +60,9 @@ puts [format "worst clock-pin slew at SS before the ECO: %.1f ps at %s" $clock_s
 # (EST-0027), so it misjudges their setup cost. A hold margin of 15 ps gave
 # 2,615 buffers, stacked up to six on a stream input, and cost 360 ps of setup
 # once routed; 10 ps gave about 1,000 and kept setup.
+# The full re-route below lengthens some long nets. At a 10% slew margin,
+# mem_tx0_data[13]'s 93 um net from u_west/u_tx0 to its port buffer came out
+# at 327 ps against 320, so the margin is 20%.
 repair_design -slew_margin $::env(STRIP_ECO_SLEW_MARGIN) -cap_margin $::env(STRIP_ECO_SLEW_MARGIN)
 repair_timing -hold -hold_margin $::env(STRIP_ECO_HOLD_MARGIN_PS) -max_buffer_percent 25 -skip_pin_swap
 strip_legalize $before
