@@ -30,3 +30,7 @@ strip_route_4,strip,grt,4.0,0,-11.4,0,,,,M9 bands under the bumps; constraints r
 strip_route_4,strip,eco,5.6,0,-6.2,0,0,,,ECO on the routed database: 3 clock buffers, 1108 hold and 30 slew buffers at a 10 ps margin; full detailed route in 5 passes (3725 523 247 3 0); 33 min on 4 threads
 strip_route_4,strip,signoff,2.1,0,-6.2,0,0,2677.8,,SIGNOFF OPEN, 27 checks pass; hold -6.2 ps at FF on 3 endpoints; IR 1.40% VDD and 1.42% VSS; clock slew 43.9 ps at TT; lvs wells open (tool)
 strip_flat_2,strip,flat,44.0,0,-41.7,,,,,func mode through every PE copy on strip_route_4; between registers hold -16.3 ps at SS and -6.2 ps at FF
+strip_cts_lead,strip,cts,73.8,0,5.9,,,,,scratch clock trees on run 4's stitched database with the fixed balance: PE lead 45/20/10/0 ps gave 6413/2946/1467/648 hold buffers and setup +11.0/+46.4/+60.2/+73.8 ps; lead 0 taken (runs/strip_route_5.rst)
+strip_route_5a,strip,eco,,,,,,,,scratch twin of strip_route_5 on the old PE views; ECO with only the touched nets stripped: first router pass 409411 violations then 110 checkConnectivity breaks on untouched nets; full re-route kept
+strip_route_5,strip,eco,28.3,0,1.1,0,0,,,PE views with early arcs; balance on every register; far clock pins at CTS; 2883+4+1140 hold buffers; ECO full re-route in 5 passes; 1 slew at 327 ps after the re-route
+strip_route_5,strip,signoff,27.3,0,0.3,0,0,2604.8,17795,SIGNOFF FAIL: slew 327 ps on mem_tx0_data[13] (ECO margin now 20%); stale hold pending row; record moved; hold and setup pass everywhere; lvs wells open (tool)

@@ -38,7 +38,54 @@ if {$sdc_mode ni {func shift capture mbist}} {
     error "flat_timing: unknown mode $sdc_mode"
 }
 set ::clock_tree_built 1
+
+# Port budgets against the strip's own registers
+# The strip's sign-off takes the mean clock arrival over the strip's own
+# registers, with each PE a macro. Flat, the same constraints would take in
+# every PE register too, so at_mean_arrival is replaced once the constraints
+# have loaded it: the reference is the strip register nearest the mean of
+# the strip's registers, and the mean over all registers is printed beside it.
+proc flat_reference {clock} {
+    set_propagated_clock [get_clocks $clock]
+    set own {}
+    set all_sum 0.0
+    set all_count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq ""} {
+            continue
+        }
+        set all_sum [expr {$all_sum + $arrival}]
+        incr all_count
+        if {![string match u_pe* [get_full_name $pin]]} {
+            lappend own [list $pin $arrival]
+        }
+    }
+    if {[llength $own] == 0} {
+        error "flat_timing: no strip register on $clock"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap item $own {lindex $item 1}]] / [llength $own]}]
+    set best [lindex [lsort -real -index 1 [lmap item $own {list [lindex $item 0] [expr {abs([lindex $item 1] - $mean)}]}]] 0]
+    puts [format "port reference %s %s: strip register mean %.1f ps over %d, all registers %.1f ps over %d" $clock \
+        [get_full_name [lindex $best 0]] $mean [llength $own] [expr {$all_sum / $all_count}] $all_count]
+    return [list -clock $clock -reference_pin [lindex $best 0]]
+}
+
+rename source flat_source
+proc source {args} {
+    uplevel 1 [list flat_source {*}$args]
+    if {[string match */sdc.tcl [lindex $args end]] && [info procs ::at_mean_arrival] ne ""} {
+        proc ::at_mean_arrival {clock} {
+            return [flat_reference $clock]
+        }
+    }
+}
 source sdc/strip.sdc
+rename source {}
+rename flat_source source
+if {![info exists core_outside] || [lsearch $core_outside -reference_pin] < 0} {
+    error "flat_timing: the port budgets have no reference pin"
+}
 set_propagated_clock [all_clocks]
 
 # Reports
