@@ -1,5 +1,5 @@
 Strip back end 5: clock balance on every register, PE views with early arcs
-==========================================================================
+===========================================================================
 
 Run 4 (runs/strip_route_4.rst) ended in SIGNOFF OPEN with hold 6.2 ps short
 at FF. Its clock balance measured only the scalar registers of each tap, the
@@ -20,14 +20,14 @@ outputs 13 to 28 ps optimistic. Measured on run 4's sign-off netlists and
 parasitics, the strip's worst hold from each PE now reads within 3.3 ps of
 flat timing at SS and 1.4 ps at FF:
 
-=====  ======  ==============================  ===========================
-Corner PE      from the PE: old / new / flat   into the PE: old / new / flat
-=====  ======  ==============================  ===========================
-SS     u_pe3   +12.0 / -19.5 / -16.3           +175.1 / +160.1 / +160.9
-SS     u_pe6   +14.7 / -14.9 / -12.0           +164.1 / +149.8 / +150.7
-FF     u_pe6   +8.3 / -6.4 / -5.6              +70.7 / +62.0 / +63.0
-FF     u_pe3   +9.2 / -5.6 / -4.3              +74.3 / +65.9 / +66.2
-=====  ======  ==============================  ===========================
+======  ======  ==============================  ==============================
+Corner  PE      from the PE: old / new / flat   into the PE: old / new / flat
+======  ======  ==============================  ==============================
+SS      u_pe3   +12.0 / -19.5 / -16.3           +175.1 / +160.1 / +160.9
+SS      u_pe6   +14.7 / -14.9 / -12.0           +164.1 / +149.8 / +150.7
+FF      u_pe6   +8.3 / -6.4 / -5.6              +70.7 / +62.0 / +63.0
+FF      u_pe3   +9.2 / -5.6 / -4.3              +74.3 / +65.9 / +66.2
+======  ======  ==============================  ==============================
 
 OpenSTA keeps only the first of two plain timing groups between the same
 pins (``tests/cases/parallel_arcs.tcl`` reads 100 ps for both edges), so the
