@@ -1,6 +1,6 @@
 # Sign-off of both levels from a clean checkout, and the release
 
-.PHONY: signoff signoff-pe signoff-strip signoff-own signoff-flat flat-timing release
+.PHONY: signoff signoff-pe signoff-strip signoff-own signoff-flat flat-timing release release-check
 
 # Cores for each sign-off run
 SIGNOFF_FLAGS ?= -j 8
@@ -47,6 +47,22 @@ flat-timing:
 	scripts/flat_summary.py $(FLAT_OUT) --modes $(FLAT_MODES) | tee $(FLAT_OUT)/summary.txt || status=1; \
 	exit $$status
 
-# Hand-off views from the signed-off databases (flow/handoff.mk)
+# Release: the hand-off views from the signed-off databases (flow/handoff.mk), then the release bars
+# of both levels on those databases. Any open item fails the release bars, so this target fails
+# while signoff/pending holds a row.
+RELEASE_OUT ?= build/release
+
 release: signoff
 	$(MAKE) views
+	$(MAKE) release-check
+
+release-check:
+	@mkdir -p $(RELEASE_OUT)
+	@status=0; \
+	for level in pe strip; do \
+		echo "release bars $$level"; \
+		signoff run $(SIGNOFF_FLAGS) signoff/$$level.toml --release --out $(RELEASE_OUT)/$$level \
+			> $(RELEASE_OUT)/$$level.log 2>&1 || status=1; \
+		grep -E '^SIGNOFF' $(RELEASE_OUT)/$$level.log || { echo "release bars $$level: no verdict"; status=1; }; \
+	done; \
+	exit $$status

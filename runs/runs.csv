@@ -34,3 +34,6 @@ strip_cts_lead,strip,cts,73.8,0,5.9,,,,,scratch clock trees on run 4's stitched 
 strip_route_5a,strip,eco,,,,,,,,scratch twin of strip_route_5 on the old PE views; ECO with only the touched nets stripped: first router pass 409411 violations then 110 checkConnectivity breaks on untouched nets; full re-route kept
 strip_route_5,strip,eco,28.3,0,1.1,0,0,,,PE views with early arcs; balance on every register; far clock pins at CTS; 2883+4+1140 hold buffers; ECO full re-route in 5 passes; 1 slew at 327 ps after the re-route
 strip_route_5,strip,signoff,27.3,0,0.3,0,0,2604.8,17795,SIGNOFF FAIL: slew 327 ps on mem_tx0_data[13] (ECO margin now 20%); stale hold pending row; record moved; hold and setup pass everywhere; lvs wells open (tool)
+signoff_1,pe,signoff,11.2,0,0.3,0,0,3679.0,26064,closing run from a clean clone at e4b30e1: SIGNOFF PASS
+signoff_1,strip,signoff,29.9,0,3.5,0,0,2608.2,17838,closing run from a clean clone at e4b30e1: setup and hold pass in every mode; first run FAIL on record only (run 4 figures) and lvs wells open (tool); IR 1.40% VDD and 1.44% VSS; clock slew 42.0 ps at TT
+signoff_1,strip,flat,30.3,0,3.0,,,,,every mode through every PE copy; PE-internal hold +3.0 ps at FF; PE boundary +9.4 ps at FF and +19.8 ps at SS; flat_summary PASS
