@@ -22,6 +22,8 @@ EDITS = [
     ("lef_no_power", "handoff_lef_no_power.sed", "tests/cases/handoff_lef_small.lef"),
     ("lef_ground_low", "handoff_lef_ground_low.sed", "tests/cases/handoff_lef_small.lef"),
     ("view_missing_pin", "timing_view_missing_pin.sed", "tests/cases/timing_view.tsv"),
+    ("view_unmeasured_check", "timing_view_unmeasured_check.sed", "tests/cases/timing_view.tsv"),
+    ("view_path_delay_input", "timing_view_path_delay_input.sed", "tests/cases/timing_view.tsv"),
     ("view_no_arc", "timing_view_no_arc.sed", "tests/cases/timing_view.lib"),
 ]
 
@@ -166,6 +168,10 @@ CASES = [
      "liberty_early_arcs: PASS " + VIEW_OUT + ": 2 early arcs, 8 checks derated"),
     ("early arcs, measured pin missing", EARLY_ARCS + [VIEW[0], "{view_missing_pin}", VIEW_OUT], 1,
      "FAIL 2 problems in tests/cases/timing_view.lib: thru_out thru_in combinational rise: no measurement"),
+    ("early arcs, setup check of an input not measured", EARLY_ARCS + [VIEW[0], "{view_unmeasured_check}", VIEW_OUT], 1,
+     "FAIL 2 problems in tests/cases/timing_view.lib: data[0] clk setup_rising rise: no measurement"),
+    ("early arcs, input under a path delay exception", EARLY_ARCS + [VIEW[0], "{view_path_delay_input}", VIEW_OUT], 0,
+     "6 checks derated; widest"),
     ("early arcs, output without its timing group", EARLY_ARCS + ["{view_no_arc}", VIEW[1], VIEW_OUT], 1,
      "out clk rising_edge fall: measured, but the view has no such timing group or table"),
 ]

@@ -186,6 +186,7 @@ def lookup(index, values, load):
 def read_measurements(path):
     delays = {}
     checks = {}
+    unchecked = set()
     try:
         lines = Path(path).read_text().splitlines()
     except OSError as error:
@@ -194,6 +195,10 @@ def read_measurements(path):
         if not line.strip() or line.startswith("#"):
             continue
         fields = line.split("\t")
+        # Inputs that reach registers only under a path delay exception
+        if fields[0] == "unchecked" and len(fields) == 2:
+            unchecked.add(fields[1])
+            continue
         if len(fields) != 7 or fields[0] not in ("delay", "check") or fields[4] not in ("rise", "fall"):
             raise Failure(f"{path}:{number}: unreadable line")
         try:
@@ -207,7 +212,7 @@ def read_measurements(path):
         table[key] = (first, second)
     if not delays and not checks:
         raise Failure(f"{path} holds no measurements")
-    return delays, checks
+    return delays, checks, unchecked
 
 
 def pins_of(group):
@@ -258,7 +263,7 @@ def build(late_path, measured_path, output_path):
     cells = library.children("cell")
     if len(cells) != 1:
         raise Failure(f"{len(cells)} cells in {late_path}, expected 1")
-    delays, checks = read_measurements(measured_path)
+    delays, checks, unchecked = read_measurements(measured_path)
 
     edits = []
     problems = []
@@ -267,6 +272,7 @@ def build(late_path, measured_path, output_path):
     early_arcs = 0
     widest = (0.0, "")
     largest_derate = (0.0, "")
+    kept = []
     seen = set()
     for pin in pins_of(cells[0]):
         pin_name = pin.title()
@@ -314,6 +320,10 @@ def build(late_path, measured_path, output_path):
                     if table.name not in CHECK_TABLES:
                         continue
                     key = group_key + (CHECK_TABLES[table.name],)
+                    if key not in checks and pin_name in unchecked:
+                        # write_timing_model times such an input as if it had no exception; its check stays as written
+                        kept.append(" ".join(key))
+                        continue
                     if key not in checks:
                         problems.append(f"{' '.join(key)}: no measurement")
                         continue
@@ -343,8 +353,11 @@ def build(late_path, measured_path, output_path):
     for start, end, replacement in sorted(edits, reverse=True):
         text = text[:start] + replacement + text[end:]
     Path(output_path).write_text(text)
-    return (f"{early_arcs} early arcs, {len(used_checks)} checks derated; widest early-late spread "
-            f"{widest[0]:.1f} ps at {widest[1]}, largest check change {largest_derate[0]:+.1f} ps at {largest_derate[1]}")
+    summary = (f"{early_arcs} early arcs, {len(used_checks)} checks derated; widest early-late spread "
+               f"{widest[0]:.1f} ps at {widest[1]}, largest check change {largest_derate[0]:+.1f} ps at {largest_derate[1]}")
+    if kept:
+        summary += f"; {len(kept)} checks of inputs under a path delay exception kept as written: {', '.join(kept)}"
+    return summary
 
 
 def main():

@@ -28,8 +28,9 @@ proc write_timing_view {library_name lib_path} {
     if {[llength $clocks] == 0} {
         error "write_timing_view: no clock"
     }
+    # The longest period launches on an edge of every clock, so each check keeps its own clock's period.
     set periods [lsort -real [lmap clock $clocks {get_property $clock period}]]
-    create_clock -name timing_view_launch -period [lindex $periods 0]
+    create_clock -name timing_view_launch -period [lindex $periods end]
     set inputs [all_inputs -no_clocks]
     set_input_delay 0 -clock timing_view_launch -add_delay $inputs
     set_false_path -from $clocks -through $inputs
@@ -46,6 +47,9 @@ proc write_timing_view {library_name lib_path} {
     puts $records "# measured by write_timing_view for $library_name, in ps"
     puts $records "# check pin related_pin timing_type transition nominal derated"
     puts $records "# delay pin related_pin timing_type transition early late"
+    foreach port [dict get $nominal unchecked] {
+        puts $records [join [list unchecked $port] \t]
+    }
     dict for {key margin} [dict get $nominal checks] {
         if {![dict exists $derated checks $key]} {
             error "write_timing_view: no derated check for [join $key { }]"
@@ -85,6 +89,7 @@ proc timing_view_clock_port {clock} {
 proc timing_view_inputs {} {
     set checks {}
     set delays {}
+    set unchecked {}
     foreach port [all_inputs -no_clocks] {
         set name [get_full_name $port]
         foreach transition {rise fall} {
@@ -113,12 +118,14 @@ proc timing_view_inputs {} {
                     } elseif {[$endpoint is_top_level_port]} {
                         set key [list [get_full_name $endpoint] $name combinational [expr {[$path edge] eq "^" ? "rise" : "fall"}]]
                         dict set delays $key [timing_view_range $delays $key $side $data]
+                    } elseif {[$end is_path_delay] && $name ni $unchecked} {
+                        lappend unchecked $name
                     }
                 }
             }
         }
     }
-    dict create checks $checks delays $delays
+    dict create checks $checks delays $delays unchecked $unchecked
 }
 
 # {early late} with one more time merged in on the given side
