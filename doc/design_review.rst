@@ -180,12 +180,12 @@ of the routed design. Each names the run or check that now covers it.
      - The strip's clock balance looked registers up by their timing names, while its table of taps holds database names with escaped bus bits. It measured only the scalar registers of each tap, so the west column was clocked late and the stream inputs needed thousands of hold buffers.
      - serious
      - ``flow/strip/cts.tcl`` finds every register by its database name and balances each tap against the mean of all registers at both corners, with LVT and RVT delay buffers as coarse and fine steps. The PEs get no lead. The clock tree and finish stages report the clock arrival at the port registers of each interface.
-     - runs/strip_route_5.rst, tap table, hold buffers and ``final_port_clocks.txt``; sign-off ``clocks``
+     - runs/strip_route_5.rst (tap table) and runs/signoff_1.rst (hold buffers, ``final_port_clocks.txt``); sign-off ``clocks``
    * - I2
      - Register clock pins with high slew, such as the tck lockup latches and flops left on upper-level nets of the tree, were given buffers only by the ECO after routing.
      - moderate
      - The clock tree stage gives every such group its own buffer, so the ECO adds no clock cells.
-     - runs/strip_route_5.rst, clock-pin slew after CTS and after routing; sign-off ``clocks``
+     - runs/signoff_1.rst, clock-pin slew after CTS and after routing; sign-off ``clocks``
    * - I3
      - The ECO destroyed every signal and clock wire and routed the strip again, a second full route rather than a repair.
      - minor
@@ -194,10 +194,10 @@ of the routed design. Each names the run or check that now covers it.
    * - I4
      - Each PE view gave one clock-to-output arc per pin, from the slow path, and input checks without the PE's derates, so the strip's hold from PE outputs read some 14 ps optimistic and flat timing showed -16.3 ps at SS.
      - serious
-     - ``flow/common/timing_view.tcl`` adds an early arc to every output and derates the input checks. The strip's hold at every PE boundary now reads within 3.3 ps of flat timing.
-     - runs/strip_route_5.rst and the flat timing run named there
+     - ``flow/common/timing_view.tcl`` adds an early arc to every output and derates the input checks. In the closing run the strip's worst hold from a PE reads 2.9 ps (SS) and 1.0 ps (FF) below flat timing on the same path.
+     - runs/strip_route_5.rst, runs/signoff_1.rst (PE boundary table)
    * - I5
      - The lvs/wells row stood as a fault of the command before the strip's merged GDS had been shown to keep the PE cell intact.
      - minor
      - None needed. ``scripts/check_gds_hierarchy.py`` (``make check-gds-hierarchy``) shows each PE copy to be an instance of the PE's own GDS cell, with the same children, placements and shapes, so the row stays.
-     - ``make check-gds-hierarchy`` on runs/strip_route_5.rst's GDS
+     - ``make check-gds-hierarchy`` on the GDS of runs/signoff_1.rst

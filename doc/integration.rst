@@ -12,10 +12,13 @@ is specified in doc/interface.rst and the budgets are derived in
 doc/timing.rst. These notes add what the chip needs to place, clock, reset,
 constrain and test the strip.
 
-The figures below come from strip run 4 (runs/strip_route_4.rst), the last
-run on the strip's final netlist, and from its whole sign-off run. That run
-ends in SIGNOFF OPEN, so the strip is not signed off, and every figure here
-will be replaced by those of the closing run.
+The figures below come from the closing run (runs/signoff_1.rst), which
+built the whole design and ran the whole sign-off at both levels. The PE
+gives SIGNOFF PASS. The strip gives SIGNOFF OPEN, with every check passed but
+the well-tap check, which is a fault of the command (see Open items). Every
+timing, clock, power, IR, routing and DRC check of the strip passes in every
+mode and corner, but until the strip gives SIGNOFF PASS it is not signed
+off.
 
 Placement
 ---------
@@ -29,11 +32,11 @@ PEs stand at x = 12.528 + 86.832 k um (k = 0 to 7), y = 0.576 um, each
 
 Every signal pin sits on the die edge, on M4 or M6 at the west and east ends
 and on M5 or M7 at the north and south edges. The positions are those of the
-placed database of run 4 (build/strip/final.def). flow/strip/pins.tcl gives
-each group its region (the north edge west of PE0's east side for ``mem_*``
-and ``ahb_*``, the gap for each south link, and the whole east or west end),
-so the order within a group can move from run to run while the group stays
-in its region.
+closing run's placed database (build/strip/final.def) and have not moved
+since run 4. flow/strip/pins.tcl gives each group its region (the north edge
+west of PE0's east side for ``mem_*`` and ``ahb_*``, the gap for each south
+link, and the whole east or west end), so the order within a group can move
+from run to run while the group stays in its region.
 
 .. list-table::
    :header-rows: 1
@@ -129,22 +132,23 @@ each other in func, capture and mbist.
 
 The port budgets count from the mean clock arrival at the strip's registers,
 so the chip must treat that arrival as the insertion delay of the clock pin.
-The table gives it for each corner, from the whole sign-off run of run 4
-(func mode, with extracted parasitics and the routed PE's timing views), with
-the largest offset of a port register from that mean and the limit on it.
+The table gives it for each corner, from the whole sign-off run of the
+closing run (the same in every mode, with extracted parasitics and the routed
+PE's timing views), with the largest offset of a port register from that mean
+and the limit on it.
 
 =======  ===========  =========  =========  =========  =========================  ============
 Pin      Period (ps)  SS (ps)    TT (ps)    FF (ps)    Port registers, SS/TT/FF   Limit (ps)
 =======  ===========  =========  =========  =========  =========================  ============
-clk      1,250        550.9      413.3      334.3      50.5 / 41.2 / 35.3         62.5
-hclk     2,500        107.0      76.7       60.6       6.6 / 6.7 / 7.0            125
-tck      20,000       142.0      102.5      81.3       3.3 / 2.2 / 1.7            1,000
+clk      1,250        500.0      380.6      312.2      42.2 / 39.1 / 38.3         62.5
+hclk     2,500        109.0      78.3       62.1       6.9 / 7.1 / 7.6            125
+tck      20,000       144.1      104.0      82.7       2.6 / 2.4 / 2.3            1,000
 =======  ===========  =========  =========  =========  =========================  ============
 
 The chip balances ``clk`` so that the mean arrival in each strip lines up
 with the registers at the far end of each of its links: the memory tiles at
 the stream ports and the neighboring strips at the south and east links.
-The insertion changes from 334 to 551 ps between FF and SS, so the balance
+The insertion changes from 312 to 500 ps between FF and SS, so the balance
 must hold at every corner, not only at SS. Any difference between the two
 ends comes out of the link margins given under Links between strips.
 ``hclk`` is balanced the same way against the AHB fabric, and ``tck``, with
@@ -154,12 +158,13 @@ In scan shift the tester pulses ``clk``, ``hclk`` and ``tck`` in phase at
 100 MHz, and the shift mode times every chain step between them on that
 assumption. The chip must deliver the three clocks to the strip's pins in
 phase, because a phase error at the pins comes out of the slack of these
-steps. In run 4 the smallest shift-mode slack between registers of two
-clocks is 4.2 ns (setup at SS, ``clk`` into ``hclk`` through a lockup latch),
-and from ``scan_en``, which is timed against ``clk``, into the ``hclk`` and
-``tck`` registers it is 267 ps (hold at FF). The second one sets what the chip
-may allow. Both come from an sta session of our own on the sign-off netlist
-and parasitics of run 4.
+steps. In the closing run the smallest shift-mode slack between registers
+of two clocks is 4.3 ns (setup at SS, ``clk`` into ``hclk`` through a lockup
+latch), and from ``scan_en``, which is timed against ``clk``, into the
+``hclk`` and ``tck`` registers it is 248 ps (hold at FF, into the TAP's reset
+synchronizer). The second one sets what the chip may allow. Both come from
+an sta session of our own on the closing run's sign-off netlist, parasitics
+and constraints.
 
 ``tdo`` leaves the strip from a rising-edge flop with the whole half period
 for the outside. The chip's TDO pin must retime it on the falling edge of
@@ -273,24 +278,26 @@ Port budgets
 The budgets are those of doc/timing.rst, section Strip port budgets, each an
 input or output delay against the mean clock arrival. The figures are the
 worst slack of each group in func mode, setup at SS and hold at FF, from the
-timing tables of the whole sign-off run of run 4. An sta session of our own on
-the same netlist and parasitics agrees with them within 1 ps.
+timing tables of the whole sign-off run of the closing run. An sta session of
+our own on the same netlist, parasitics and constraints, which asked for the
+worst path from and to each group, gives the same figures.
 
 ==============================  =====  ===========  ==========  ==========  ==========  ==========
 Ports                           Clock  Budget (ps)  Setup in    Setup out   Hold in     Hold out
 ==============================  =====  ===========  ==========  ==========  ==========  ==========
-``mem_*``                       clk    450          +230.0      +391.1      -2.3        +91.1
-``south_*``                     clk    500          +76.9       +352.4      +13.3       +16.3
-``east_*``                      clk    625          +2.1        +396.1      +37.6       +17.7
-``ahb_*``                       hclk   1,000        +1,159.5    +1,227.1    +11.4       +58.2
-``tms``, ``tdi``, ``tdo``       tck    10,000       +9,631.9    +9,666.0    +37.5       +110.3
-``scan_*``, ``test_mode``       clk    625          +268.8      +352.0      +16.8       +67.6
+``mem_*``                       clk    450          +218.8      +424.5      +4.6        +79.6
+``south_*``                     clk    500          +92.8       +335.1      +3.5        +12.5
+``east_*``                      clk    625          +29.9       +419.0      +37.4       +12.1
+``ahb_*``                       hclk   1,000        +1,161.5    +1,229.3    +9.8        +57.3
+``tms``, ``tdi``, ``tdo``       tck    10,000       +9,618.3    +9,699.1    +31.8       +98.1
+``scan_*``, ``test_mode``       clk    625          +285.4      +319.9      +16.6       +71.0
 ==============================  =====  ===========  ==========  ==========  ==========  ==========
 
-In shift every port has half the 10 ns period (5,000 ps). The hold miss on
-``mem_*`` is ``mem_rx0_data[3]`` into ``u_west/u_rx0``, one of the open items
-below. Until it is fixed the memory tile must hold that bit 2.3 ps past the
-strip's mean clock arrival at FF.
+In shift every port has half the 10 ns period (5,000 ps). The smallest hold
+slacks are on ``south_tx1_credit`` into ``u_gap2`` and on
+``mem_rx0_data[65]`` into ``u_west/u_rx0``. The clock at the far end of such
+a port may lead the strip's mean arrival by no more than the hold slack plus
+the far end's own clock-to-output and wire delay.
 
 Links between strips
 --------------------
@@ -336,14 +343,14 @@ slacks, so the wire delay plus the amount by which the sender's clock is late
 must stay within the sum of both budgets and both setup slacks, less the
 period and the setup uncertainty. For hold, the receiver's clock may be late
 by the two hold slacks plus the 8 ps of uncertainty, plus the wire's own
-minimum delay. With the worst pins of run 4 (which lie on different links, so
-a real link has at least this):
+minimum delay. With the worst pins of the closing run (which lie on
+different links, so a real link has at least this):
 
 =====  ==============================================  ===============================
 Link   Wire and late sender clock, setup at SS         Late receiver clock, hold at FF
 =====  ==============================================  ===============================
-South  219 ps (500 + 500 + 352.4 + 76.9 - 1,210)       38 ps plus the wire
-East   438 ps (625 + 625 + 396.1 + 2.1 - 1,210)        63 ps plus the wire
+South  218 ps (500 + 500 + 335.1 + 92.8 - 1,210)       24 ps plus the wire
+East   489 ps (625 + 625 + 419.0 + 29.9 - 1,210)       58 ps plus the wire
 =====  ==============================================  ===============================
 
 Scan
@@ -353,11 +360,10 @@ The strip has four chains from ``scan_in[c]`` to ``scan_out[c]``, all at the
 west end. Chain c runs east through PE chain c of PE0 to PE7, back west
 through PE chain c+4 of PE7 to PE0, and picks up a quarter of the top's
 flops in the west column, the gaps, the north channel and the east column on
-the way. In run 4
-the chains hold 8,460, 8,457, 8,446 and 8,441 flops and 132 ``DLLx1`` lockup
-latches: 8 at a crossing between clocks in the west column, 4 where a
-``tck`` run enters PE0, and 120 at a PE boundary. A lockup latch adds no
-shift cycle.
+the way. In the closing run the chains hold 8,460, 8,457, 8,446 and 8,441
+flops and 132 ``DLLx1`` lockup latches: 8 at a crossing between clocks in the
+west column, 4 where a ``tck`` run enters PE0, and 120 at a PE boundary. A
+lockup latch adds no shift cycle.
 
 The chain map is written by ``make chain-map`` (``scripts/chain_map.py``) from
 the stitch's chain files and the final netlists of both levels, into
@@ -381,7 +387,7 @@ inverted    1 where the bit at ``scan_in[c]`` reaches the flop inverted
 reason      for a latch, the domain crossing or partition crossing that it covers
 ==========  ==================================================================
 
-For example, the first crossing of chain 0 in run 4 reads::
+For example, the first crossing of chain 0 in the closing run reads::
 
     0,226,flop,u_west/u_bridge/rdata_q[25]$_SDFFE_PP0P_,SDFHx1_ASAP7_75t_L,clk,0,
     0,226,lockup,scan_lockup_0,DLLx1_ASAP7_75t_R,clk,,domain crossing clk to hclk
@@ -397,7 +403,7 @@ drives the chain from QN, so a bit reaches ``scan_out`` after as many shifts
 as the chain has flops, inverted when the last row of the chain reads 0 in
 the inverted column. One load takes 8,460 shifts, or 84.6 us. Our shift
 simulation (``scripts/scan_shift_sim.py``) passes all four chains on the
-final netlists of run 4.
+closing run's final netlists of both levels.
 
 Capture. ``scan_en`` falls and settles as it would within a shift cycle, and
 the capture pulses follow at the functional periods (1.25 ns on ``clk``,
@@ -413,10 +419,10 @@ MBIST runs with ``test_mode`` and ``scan_en`` low and is driven entirely
 through the TAP. The instruction codes, the register lengths and fields and
 the sequence that starts a test and reads its result are in doc/interface.rst,
 section TAP instructions. Every PE must be halted first, and the pools must be
-reloaded afterwards, because March C- leaves every macro at zero. On the final
-netlists of run 4 our MBIST simulation passes all 32 macros, with done read
-2,784 core cycles after the request, against the specification's limit of
-10,000.
+reloaded afterwards, because March C- leaves every macro at zero. On the
+closing run's final netlists of both levels our MBIST simulation passes all
+32 macros, with done read 2,784 core cycles after the request, against the
+specification's limit of 10,000.
 
 Power and IR drop
 -----------------
@@ -430,36 +436,37 @@ at the workload's power.
 ==========================================  ======================  ======================================
 Figure                                      Value                   Run
 ==========================================  ======================  ======================================
-Strip power, workload                       158.2 mW                whole sign-off run of run 4
-Eight PEs, within it                        150.2 mW (18.77 each)   each PE's own, runs/pe_signoff_1.rst
-Top level, within it                        8.0 mW (3.5 clock)      whole sign-off run of run 4
-IR drop, top, bumps to PE pins              1.40% VDD (9.80 mV),    whole sign-off run of run 4
-                                            1.42% VSS (9.93 mV)
-IR drop, PE                                 0.42% (2.95 mV)         runs/pe_signoff_1.rst
+Strip power, workload                       158.2 mW                whole sign-off run of the closing run
+Eight PEs, within it                        150.2 mW (18.77 each)   PE sign-off of the closing run
+Top level, within it                        8.0 mW (3.5 clock)      whole sign-off run of the closing run
+IR drop, top, bumps to PE pins              1.40% VDD (9.80 mV),    whole sign-off run of the closing run
+                                            1.44% VSS (10.08 mV)
+IR drop, PE                                 0.42% VDD (2.95 mV),    PE sign-off of the closing run
+                                            0.39% VSS (2.76 mV)
 ==========================================  ======================  ======================================
 
-The two drops add to 1.84% against 2.4%. Scaled to 1.25 times the workload's
-power they reach 2.3%, which leaves 0.7% of the 3% for the chip above the
-bumps. Paths and power through the SRAMs rest on their typical-only views, so
-these figures are estimates.
+Net by net, the two drops add to 1.82% on VDD and 1.83% on VSS against 2.4%.
+Scaled to 1.25 times the workload's power they reach 2.28% and 2.29%, which
+leaves 0.7% of the 3% for the chip above the bumps. These sums come from our
+own ``scripts/ir_hierarchy.py`` on the closing run's two sign-off reports. It
+adds the worst drop of each level wherever it lies, so the sums err on the
+safe side. Paths and power through the SRAMs rest on their typical-only
+views, so these figures are estimates.
 
 Open items
 ----------
 
-- Hold at FF misses by 6.2 ps in func on three endpoints: a scan step inside
-  ``u_north6`` and ``mem_rx0_data[3]`` into both entries of ``u_west/u_rx0``
-  (-2.3 and -1.3 ps). One endpoint misses by 1.1 ps at TT.
-- Flat timing through every PE copy (runs/strip_flat_2.rst) shows hold between
-  registers at -16.3 ps at SS, from a PE output register into ``u_gap2``, and
-  -6.2 ps at FF. The PE's timing view gives one clock-to-output arc per pin,
-  from the slow path, so the strip's own hold checks from PE outputs are some
-  14 ps optimistic.
-- The clock balance step measures only the scalar registers of each tap, so
-  the west column comes out late against the register mean. Its port
-  registers stay within the 62.5 ps limit (50.5 ps at SS).
-- Hold inside the PE has 0.3 ps at FF (runs/pe_signoff_1.rst).
-- The sign-off command's well-tap check counts none of the taps inside the PE
-  copies, which is a fault of the command. Our own ``scripts/check_wells.py``
-  stands in and finds every n-well tapped.
-- One mutant of the strip survives, an output queue's ``count_two`` inverted
-  in the load of its second entry, which no test can show.
+- The sign-off command's well-tap check (lvs/wells) counts none of the taps
+  inside the PE copies, which is a fault of the command, and it stays open in
+  signoff/pending. Our own ``scripts/check_wells.py`` stands in and finds all
+  4,526 n-wells of the closing run's strip GDS tapped.
+- Hold at FF has only 3.5 ps to spare at the strip, in every mode, on
+  ``south_tx1_credit`` into ``u_gap2`` (see Port budgets). At TT and SS the
+  worst hold is 11.7 and 16.9 ps.
+- Hold inside the PE has 0.3 ps at FF in the PE's own sign-off. Flat timing
+  through every PE copy passes in all four modes, with 3.0 ps of hold at FF
+  inside ``u_pe0`` (an MBIST collar address into its scratchpad macro) and
+  9.4 ps across a PE boundary.
+- An output queue's ``count_two`` inverted in the load of its second entry is
+  a mutant that no test can show. The closing run's mutant check set it aside
+  by rule and passes.

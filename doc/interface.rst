@@ -225,7 +225,7 @@ A core reset clears the arm bit, so a request that was left high starts no
 test after the reset. The controller itself takes 2,560 cycles for the March
 operations, 16 for the halted flags to settle and 32 to drain the fail flags.
 The synchronizers in both directions and the polling add the rest. On the
-final netlists of strip run 4 (runs/strip_route_4.rst), our MBIST simulation
+final netlists of the closing run (runs/signoff_1.rst), our MBIST simulation
 (``scripts/mbist_netlist_sim.py``) saw done 2,784 core cycles after the
 Update-DR that set the request, with all 32 macros passing. It runs ``tck`` at
 50 MHz and polls every eight ``tck`` cycles (128 core cycles), so up to 128 of

@@ -10,7 +10,7 @@ two memory stream ports, an AHB-Lite slave that loads the pools, an IEEE
 1149.1 TAP and the MBIST controller for the 32 SRAM macros. Every flop is
 scanned.
 
-![Routed strip](runs/strip_route.png)
+![Routed strip, closing run](runs/strip_route.png)
 
 The design is specified in doc/plan.rst and doc/interface.rst, and the
 review findings with their tests are in doc/design_review.rst. Budgets and
@@ -18,56 +18,65 @@ constraints are derived in doc/timing.rst.
 
 ## Status
 
-As of the commit that adds this text, the PE signs off: a whole
-`signoff run signoff/pe.toml` gives SIGNOFF PASS on the routed PE
-(runs/pe_signoff_1.rst), and a clean clone rebuilds it byte for byte
-(runs/pe_rebuild_1.rst). The strip does not sign off yet. It is routed on the
-routed PE's views, repaired by an ECO stage on the routed database and
-streamed to a GDS with the PE's GDS merged (runs/strip_route_4.rst). Its
-whole sign-off run ends in SIGNOFF OPEN, with every check passed but two: hold, which misses by 6.2 ps
-at FF on three endpoints, and the well-tap check, which is a fault of the
-command (see Tools). IR drop is 1.42% against the top's 1.9%, and DRC,
-routing, equivalence, gatesim and mutants pass. Each miss stands in
-signoff/pending with its figure.
+The figures below come from the closing run (runs/signoff_1.rst), which
+built both levels from RTL to GDS in a clean clone at commit e4b30e1 with
+`make signoff`, signed both off and ran our own checks and flat timing on the
+final netlists.
+
+The PE signs off: `signoff run signoff/pe.toml` gives SIGNOFF PASS on the
+routed PE. The strip is not signed off. Its whole sign-off run passes every
+check but one, the well-tap check (lvs/wells), which is a fault of the
+command (see Tools) and stays open in signoff/pending. Setup and hold pass at
+every corner in every mode at both levels, and so does flat timing through
+every PE copy. Our own checks pass.
 
 Known weaknesses, each written up in the run named:
 
-- Hold inside the PE has 0.3 ps at FF (runs/pe_signoff_1.rst).
-- The PE's timing model gives one clock-to-output arc per pin, from the slow
-  path, so the strip's hold checks from PE outputs are some 14 ps
-  optimistic. Flat timing shows -16.3 ps at SS on such a path
-  (runs/strip_flat_2.rst).
-- The strip's clock balance looks registers up by the wrong kind of name and
-  measures only the scalar ones, which leaves the west column late and the
-  stream inputs in need of hold buffers (runs/strip_route_4.rst).
+- Hold margins at FF are small: +0.3 ps inside the PE in its own sign-off
+  (+3.0 ps in flat timing) and +3.5 ps at the strip, on the south link's
+  credit input into `u_gap2` (runs/signoff_1.rst).
+- Detailed routing moves the clock trunk's taps apart after the clock tree
+  stage has balanced them. The west branches run beside the stream and AHB
+  buses at about twice the wire capacitance of the eastern ones, and on a
+  scratch build the east taps came out up to 35 ps earlier than at global
+  route (runs/strip_route_5.rst).
+- The ECO stage re-routes every signal and clock net, since an incremental
+  route stopped on nets that the ECO had not touched (runs/strip_route_5.rst).
 - One mutant of the strip survives: an output queue's count_two inverted in
   the load of its second entry. The issue rule never lets an output queue be
   full with an entry arriving, and with one entry the extra load only writes
   a slot that is read after it is loaded again, so no test can show it.
 
-The RTL is frozen as of the commit that adds this paragraph (doc/plan.rst,
-RTL freeze). The outline built from it is a PE of 75.0 x 129.5 um
-(9,712.5 um2) and a strip of 705.9 x 142.6 um (100,631 um2). A later RTL
-change needs a reason from a report, a review finding or a failing test.
+The RTL is frozen (doc/plan.rst, RTL freeze). The outline built from it is a
+PE of 75.0 x 129.5 um (9,712.5 um2) and a strip of 705.9 x 142.6 um
+(100,631 um2). A later RTL change needs a reason from a report, a review
+finding or a failing test.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Setup at SS, 1.25 ns, OCV and uncertainty, every mode, PE | +11.2 ps (routed, extracted) | runs/pe_signoff_1.rst |
-| Hold at SS and FF, every mode, PE | +0.3 ps at FF, +8.9 ps at SS | runs/pe_signoff_1.rst |
-| Setup and hold, strip | setup +2.1 ps at SS; hold -6.2 ps at FF on 3 endpoints, -1.1 ps at TT on 1 | runs/strip_route_4.rst |
-| SLVT at most 28% of cells | PE 20.6% (placed); strip 0% (placed) | runs/pe_place_5.rst, scripts/count_cells.py |
-| Static IR drop, 0.5% PE and 1.9% top at peak workload | PE 0.42%; strip 1.40% VDD, 1.42% VSS | runs/pe_signoff_1.rst, runs/strip_route_4.rst |
-| Eight chains a PE within 2% of their mean | 466 to 467 flops, shift simulation passes on the final netlist | runs/pe_signoff_1.rst |
-| Four strip chains within 2% of their mean | 8,441 to 8,460 flops, 0.12%; shift simulation passes on the final netlists of both levels | runs/strip_route_4.rst, scripts/scan_shift_sim.py |
-| MBIST, 32 macros in under 10,000 core cycles | 2,770 cycles on RTL; passes on the final netlists of both levels in gatesim; 2,784 in our own check on the final PE netlist | bench `test=mbist`, scripts/mbist_netlist_sim.py |
-| Issue rate 1.0 in every PE in the workload | 1.0 on RTL and on the final PE netlist | bench `test=workload` |
-| Cells, about 24,000 a PE | 23,842 placed, 26,064 routed | runs/pe_pool_depth.rst |
-| Cells, about 15,000 in the top | 12,171 placed | runs/strip_place_4.rst |
-| PE at 54% utilization, channels at most 12 um | PE die 75.0 x 129.5 um at 54.0% placed; strip die 705.9 x 142.6 um (100,631 um2), gaps 11.8 um | runs/pe_floorplan.rst, runs/strip_route_3.rst |
+| Setup at SS, 1.25 ns, OCV and uncertainty, every mode | PE +11.2 ps; strip +29.9 ps | runs/signoff_1.rst |
+| Hold at SS, TT and FF, every mode | PE +0.3 ps at FF, +5.6 ps at TT, +8.9 ps at SS; strip +3.5 ps at FF, +11.7 ps at TT, +16.9 ps at SS | runs/signoff_1.rst |
+| Flat timing through every PE copy, every mode | setup +30.3 ps at SS; hold +16.1 ps at SS, +3.0 ps at FF | runs/signoff_1.rst |
+| Clock-pin slew at most 60 ps at TT | PE 46.4 ps; strip 42.0 ps | runs/signoff_1.rst |
+| Port registers within 62.5 ps of the clock mean | PE 24.0 ps; strip 42.2 ps at SS | runs/signoff_1.rst |
+| SLVT at most 28% of cells | PE 18.9% of 26,064 final cells; strip 0% | runs/signoff_1.rst, scripts/count_cells.py |
+| Static IR drop, 0.5% PE and 1.9% top at peak workload | PE 0.42% VDD, 0.39% VSS; strip 1.40% VDD, 1.44% VSS | runs/signoff_1.rst |
+| Static IR drop at the hierarchy, 3% at 1.25 times peak power | 2.28% VDD, 2.29% VSS (PE and strip drops summed, then scaled) | runs/signoff_1.rst, scripts/ir_hierarchy.py |
+| Eight chains a PE within 2% of their mean | 466 to 467 flops; shift simulation passes on the final netlist | runs/signoff_1.rst |
+| Four strip chains within 2% of their mean | 8,441 to 8,460 flops, 0.12% from the mean; shift simulation passes on the final netlists | runs/signoff_1.rst, scripts/scan_shift_sim.py |
+| MBIST, 32 macros in under 10,000 core cycles | 2,770 cycles on RTL; 2,784 on the final netlists of both levels | runs/signoff_1.rst, scripts/mbist_netlist_sim.py |
+| Issue rate 1.0 in every PE in the workload | 1.0 on RTL and on the final netlists | runs/signoff_1.rst (bench) |
+| Cells, about 24,000 a PE | 26,064 placed in the final PE | runs/signoff_1.rst |
+| Cells, about 15,000 in the top | 17,838 placed in the final strip | runs/signoff_1.rst |
+| Power at the workload | PE 18.8 mW; strip 158.2 mW | runs/signoff_1.rst |
+| DRC, routing, LVS | pass at both levels, except the strip's lvs/wells (tool) | runs/signoff_1.rst |
+| PE at 54% utilization, channels at most 12 um | PE die 75.0 x 129.5 um at 54.0% placed; strip die 705.9 x 142.6 um, gaps 11.8 um | runs/pe_floorplan.rst, runs/strip_route_3.rst |
 
 Figures through an SRAM rest on its typical-only view with a 10% derate,
-so they are estimates. The power figure of the PE (18.8 mW) comes from the
-workload run on the final netlist.
+so they are estimates.
+
+The integration notes for the chip (placement, clocks, resets, constraints,
+links between strips, scan, MBIST and power) are in doc/integration.rst.
 
 ## Tools
 
@@ -82,7 +91,13 @@ One item of the command does not serve the strip. Its well-tap check
 leaves alone, but counts none of the PE's taps, so it flags all 2,336 of
 them. That row stays open in signoff/pending with a reason that starts with
 'tool:', and our own `scripts/check_wells.py` (`make check-wells`) stands in
-for it on both levels' GDS.
+for it on both levels' GDS. The flagged wells are exactly eight copies of the
+PE's 292, and the PE alone passes the same check. `make check-gds-hierarchy`
+(`scripts/check_gds_hierarchy.py`) shows that each PE copy in the strip's
+GDS is an instance of the PE's own cell, with the library cells as children
+at the positions, names and shapes of the PE's own GDS, so the stream step
+renames or drops nothing. The strip therefore stays not signed off until the
+command counts the taps inside a hardened block.
 
 ## Tests
 
@@ -126,9 +141,18 @@ It ends with a line `N passed, N failed`.
 | `make strip-eco` | the routed strip after the ECO stage (clock-pin slew, slew and hold on extracted parasitics) |
 | `make strip-gds` | the routed strip and its GDS |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at each level, our own checks on the final netlists and flat timing |
-| `make views` | the hand-off views of both levels in build/handoff/ |
+| `make views` | the hand-off views of both levels in build/handoff/ (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC for each mode, chain maps), with a manifest; `HANDOFF_RUN` names the run |
+| `make release` | `make signoff`, then the views and the release bars (`signoff run --release`) of both levels; it fails while signoff/pending holds a row |
+| `make flat-timing` | flat timing through every PE copy in every mode, from the sign-off netlists and parasitics, into build/flat/ |
 | `make check-floorplan` | floorplan and scan targets of both levels |
+| `make check-scan-pe`, `make check-scan-strip` | the scan shift simulation through every chain |
+| `make check-mbist` | MBIST of all 32 macros through the TAP, on RTL or the final netlists |
+| `make check-x-reset` | no control output is unknown after each reset |
+| `make check-cells-final` | cell counts, SLVT share and chain balance of the final databases |
 | `make check-wells` | every n-well of both levels' GDS holds a tap |
+| `make check-gds-hierarchy` | each PE copy in the strip's GDS is the PE's own cell |
+| `make check-ir-hierarchy` | IR drop of the PE and the strip summed per rail, against 3% at 1.25 times peak power |
+| `make chain-map` | the scan chain maps of both levels |
 | `make model` | the Murphi models of the credit link and the AHB bridge |
 | `make ci` | the CI steps |
 
