@@ -189,8 +189,8 @@ of the routed design. Each names the run or check that now covers it.
    * - I3
      - The ECO destroyed every signal and clock wire and routed the strip again, a second full route rather than a repair.
      - minor
-     - None. With only the touched nets stripped, the router's first pass ended with 409,411 violations and the run stopped on broken untouched nets, so the full re-route stays and the ECO says why.
-     - runs/strip_route_5.rst, the incremental attempt's log lines
+     - None. With only the touched nets stripped, the router's first pass ended with 409,411 violations and the run stopped on broken untouched nets. A later trial traced that to the ECO's own extraction, which rewrites every routed wire; with the parasitics read from SPEF instead, an incremental route ended clean but took two minutes longer than the full re-route, which stays.
+     - runs/strip_route_5.rst and runs/signoff_1.rst, the incremental trials' log lines
    * - I4
      - Each PE view gave one clock-to-output arc per pin, from the slow path, and input checks without the PE's derates, so the strip's hold from PE outputs read some 14 ps optimistic and flat timing showed -16.3 ps at SS.
      - serious

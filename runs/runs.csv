@@ -37,3 +37,6 @@ strip_route_5,strip,signoff,27.3,0,0.3,0,0,2604.8,17795,SIGNOFF FAIL: slew 327 p
 signoff_1,pe,signoff,11.2,0,0.3,0,0,3679.0,26064,closing run from a clean clone at e4b30e1: SIGNOFF PASS
 signoff_1,strip,signoff,29.9,0,3.5,0,0,2608.2,17838,closing run from a clean clone at e4b30e1: setup and hold pass in every mode; first run FAIL on record only (run 4 figures) and lvs wells open (tool); IR 1.40% VDD and 1.44% VSS; clock slew 42.0 ps at TT
 signoff_1,strip,flat,30.3,0,3.0,,,,,every mode through every PE copy; PE-internal hold +3.0 ps at FF; PE boundary +9.4 ps at FF and +19.8 ps at SS; flat_summary PASS
+signoff_1b,strip,signoff,29.9,0,3.5,0,0,2608.2,17838,second make signoff of the closing run at 9236b75: PE SIGNOFF PASS; strip SIGNOFF OPEN (lvs wells tool row only); record passes; own checks pass
+eco_trial_1,strip,eco,29.0,0,3.4,0,0,,,scratch incremental ECO route on signoff_1's route.odb with parasitics read from SPEF and one DRT-1231 net stripped: clean in 27:29 against 25:29 for the full re-route; not adopted
+release_1_0,strip,release,29.9,0,3.5,0,0,2608.2,17838,signoff run --release: PE PASS; strip FAIL on lvs wells (tool row) alone; views from signoff_1

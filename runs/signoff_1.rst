@@ -21,9 +21,17 @@ Verdicts
 
 The PE::
 
-    PASS  slack        72 of 72 items passed
+    slack setup/func/SS pass 0.011197 ns (at least 0), in1_valid to u_scheduler.g_row[15].g_used.in_fail_idle_q[1]$_DFF_P_/D
+    slack hold/func/FF pass 0.000319 ns (at least 0), u_in3.entry0[8]$_DFF_P_/QN to u_in3.credit_q$_SDFF_PN0_/SI
+    slack hold/func/TT pass 0.005563 ns; hold/func/SS pass 0.008929 ns
+    clocks slew/func/TT pass 46.377 ps (at most 60); port_skew/func/SS/clk pass 0.024034 ns (at most 0.0625)
+    ir drop/VDD pass 0.42171 % (at most 0.5); drop/VSS pass 0.39414 %
     PASS  record       18 of 18 items passed
     SIGNOFF PASS pe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure that runs/signoff.csv records for the PE came out equal to the
+recorded one (setup, hold, cell area, wire length, power), and the PE's
+layout picture is the same file as before.
 
 The strip's first whole run::
 
@@ -59,6 +67,17 @@ figure of the strip's report equals that of the first run::
     PASS  record       19 of 19 items passed
     OPEN  lvs          6 of 7 items passed
     SIGNOFF OPEN strip (not signed off): 29 passed; open: lvs; not applicable: frozen, antenna, rebuilt, faults
+    scan_shift_sim: PASS 4 chains, lengths 8460, 8457, 8446, 8441
+    mbist_netlist_sim: PASS 32 macros in 2784 core cycles from starts 1, 2, 3, ones
+    count_cells: PASS
+    check_gds_hierarchy: PASS pe is placed 8 times as an instance of its own GDS cell
+    ir_hierarchy: PASS
+    flat_summary: PASS, 40 figures from 4 modes
+
+That ``make signoff`` ended with exit 0 at 03:20, after 2 hours 12 minutes,
+most of them in our gate-level simulations and the eight flat timing runs,
+which it runs one after another. Its own checks and flat timing gave the
+same figures as the first run's, which the tables below quote.
 
 The one open item is the well-tap check, a fault of the command that stays
 in signoff/pending with a reason that starts with 'tool:'. The strip is
@@ -187,6 +206,38 @@ since the incremental route failed on untouched nets (runs/strip_route_5.rst).
 Here it took six passes (3,710, 540, 296, 1, 1 and 0 violations) in
 25 minutes on four threads.
 
+A scratch trial on this run's ``route.odb`` then found the cause of that
+failure. It is not missing guides, as ``flow/strip/eco.tcl`` says: the routed
+database holds guides for 19,828 of its 19,849 signal and clock nets. It is
+``extract_parasitics`` at the start of the ECO, which rewrites every routed
+wire in the database (656,196 wire entries fell to 123,042), so the wires
+that an incremental route keeps are no longer the router's. With the
+parasitics extracted in a session of its own and read from SPEF, and only
+the touched nets' wires destroyed, the router stopped once::
+
+    [ERROR DRT-1231] Pin u_north3/rdata_q\[22\]$_DFF_P_/SE does not have access point
+
+on an untouched net. With that net's wires destroyed as well, it ended clean:
+
+======  ==========================  ==========================
+Pass    incremental trial           full re-route (this run)
+======  ==========================  ==========================
+0       2,439 (11:55)               3,710 (9:50)
+1       269 (12:49)                 540 (12:40)
+2       213 (1:22)                  296 (1:51)
+3       4 (1:14)                    1 (0:39)
+4       0 (0:07)                    1, then 0
+Total   27:29                       25:29
+======  ==========================  ==========================
+
+18,515 of the 18,659 untouched nets kept their wires exactly. After the
+trial setup read +29.0 ps at SS and hold +3.4 ps at FF in the flow's own
+analysis, against +31.3 and +4.5 ps after the full re-route. Track
+assignment still works on every guide, so the incremental route saves no
+time here, and the trial was not signed off. The flow keeps the full
+re-route. Its comment on the cause is wrong, and stays in this release so
+that the ECO stage's inputs remain those of the closing run.
+
 Before and after
 ----------------
 
@@ -209,6 +260,11 @@ PE verdict                     PASS                      PASS
 
 Not checked
 -----------
+
+- ``drt::check_drc`` run on the reloaded databases, in the same trial, reports
+  markers that the router did not: 120 on ``route.odb``, 97 on this run's
+  ``eco.odb``, where the router ended with none. Sign-off's DRC passes on
+  213 of the strip's 1,065 windows. The markers were not looked into.
 
 - The MBIST and scan simulations run without cell delays.
 - Figures through an SRAM rest on its typical-only view with a 10% derate.

@@ -40,8 +40,13 @@ Known weaknesses, each written up in the run named:
   buses at about twice the wire capacitance of the eastern ones, and on a
   scratch build the east taps came out up to 35 ps earlier than at global
   route (runs/strip_route_5.rst).
-- The ECO stage re-routes every signal and clock net, since an incremental
-  route stopped on nets that the ECO had not touched (runs/strip_route_5.rst).
+- The ECO stage re-routes every net. An incremental route works once the
+  ECO stops extracting parasitics in the routing session, but took two
+  minutes longer in a trial, so the flow keeps the full re-route
+  (runs/signoff_1.rst).
+- `drt::check_drc` on the reloaded routed strip reports 97 markers where the
+  router ended with none. Sign-off's DRC passes, on 213 of the strip's 1,065
+  windows. The markers were not looked into (runs/signoff_1.rst).
 - One mutant of the strip survives: an output queue's count_two inverted in
   the load of its second entry. The issue rule never lets an output queue be
   full with an entry arriving, and with one entry the extra load only writes
@@ -65,7 +70,7 @@ finding or a failing test.
 | Eight chains a PE within 2% of their mean | 466 to 467 flops; shift simulation passes on the final netlist | runs/signoff_1.rst |
 | Four strip chains within 2% of their mean | 8,441 to 8,460 flops, 0.12% from the mean; shift simulation passes on the final netlists | runs/signoff_1.rst, scripts/scan_shift_sim.py |
 | MBIST, 32 macros in under 10,000 core cycles | 2,770 cycles on RTL; 2,784 on the final netlists of both levels | runs/signoff_1.rst, scripts/mbist_netlist_sim.py |
-| Issue rate 1.0 in every PE in the workload | 1.0 on RTL and on the final netlists | runs/signoff_1.rst (bench) |
+| Issue rate 1.0 in every PE in the workload | 1.0 on RTL (bench); the workload test passes on the final netlists of both levels (gatesim) | runs/signoff_1.rst |
 | Cells, about 24,000 a PE | 26,064 placed in the final PE | runs/signoff_1.rst |
 | Cells, about 15,000 in the top | 17,838 placed in the final strip | runs/signoff_1.rst |
 | Power at the workload | PE 18.8 mW; strip 158.2 mW | runs/signoff_1.rst |
@@ -77,6 +82,14 @@ so they are estimates.
 
 The integration notes for the chip (placement, clocks, resets, constraints,
 links between strips, scan, MBIST and power) are in doc/integration.rst.
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0` and recorded in runs/release_1_0.rst. Its views
+come from the closing run's databases (`make views HANDOFF_RUN=signoff_1`).
+The release bars (`signoff run --release`) pass at the PE and fail at the
+strip on the well-tap row alone, so the release goes out with that row in
+signoff/pending and the design is not signed off.
 
 ## Tools
 
