@@ -28,8 +28,9 @@ flat timing passes in every mode (runs/signoff_1.rst).
 Release bars
 ------------
 
-``make release-check`` ran ``signoff run --release`` at both levels on the
-same databases, into build/release/::
+``make release-check SIGNOFF_FLAGS="-j 6"`` at 3667c17 ran
+``signoff run --release`` at both levels on the same databases, into
+build/release/, while the second ``make signoff`` ran its own checks::
 
     release bars pe
     SIGNOFF PASS pe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
