@@ -62,7 +62,7 @@ $(PE_BUILD)/synth.v: $(PE_BUILD)/synth.stamp
 	cp $(PE_BUILD)/orfs/results/asap7/pe/base/1_2_yosys.v $@
 
 $(PE_BUILD)/floorplan.stamp: $(PE_BUILD)/synth.v FORCE
-	$(call stamp,$@,$< $(PE_SDC) flow/pe/floorplan.tcl flow/common/asap7_lef.tcl flow/common/asap7_lib.tcl \
+	$(call stamp,$@,$< $(PE_SDC) flow/pe/floorplan.tcl flow/common/tap.tcl flow/common/asap7_lef.tcl flow/common/asap7_lib.tcl \
 		flow/common/flow_checks.tcl,$(PE_VT))
 
 $(PE_BUILD)/floorplan.odb: $(PE_BUILD)/floorplan.stamp

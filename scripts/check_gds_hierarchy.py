@@ -168,8 +168,8 @@ def main():
     if added:
         mismatch(f"{len(added)} cells below {args.cell} not in {args.pe_gds}: {', '.join(added[:5])}")
 
-    # Same geometry is required. A cell read from the kit's GDS and again from
-    # the PE's holds each shape twice, which changes no geometry, so it is counted apart.
+    # Same geometry is required, and each shape once: a cell read from the
+    # kit's GDS and again from the PE's holds each shape twice.
     repeated = []
     for name in sorted(set(below) & set(own_below)):
         cell_shapes, cell_children = contents(strip, below[name])
@@ -184,8 +184,10 @@ def main():
           f"{len(below) - vias - len(empty)} library cells, empty: {', '.join(empty) or 'none'}), "
           f"{len(dropped)} missing, {len(added)} added")
     if repeated:
-        print(f"check_gds_hierarchy: note: {len(repeated)} of them hold some shapes more than once in "
-              f"{args.strip_gds}, with the same geometry (such as {', '.join(repeated[:3])})")
+        mismatch(f"{len(repeated)} of them hold some shapes more than once in {args.strip_gds}, "
+                 f"with the same geometry (such as {', '.join(repeated[:3])}): a cell read twice")
+    else:
+        print(f"check_gds_hierarchy: no cell below {args.cell} holds a shape twice")
 
     # placements against the DEF
     outline_layer = strip.find_layer(*(int(part) for part in args.outline.split("/")))

@@ -133,6 +133,8 @@ CASES = [
      "check_gds_hierarchy: mismatch pe child instances: 1 missing and 0 extra"),
     ("gds hierarchy, child cell redrawn", HIERARCHY + ["{hierarchy_redrawn}"] + HIERARCHY_REFERENCE, 1,
      "check_gds_hierarchy: mismatch cell INVx1_ASAP7_75t_R has other shapes or instances than in"),
+    ("gds hierarchy, child cell read twice", HIERARCHY + ["{hierarchy_doubled}"] + HIERARCHY_REFERENCE, 1,
+     "check_gds_hierarchy: mismatch 1 of them hold some shapes more than once in"),
     ("gds hierarchy, PE flattened", HIERARCHY + ["{hierarchy_flattened}"] + HIERARCHY_REFERENCE, 1,
      "check_gds_hierarchy: FAIL no cell pe in"),
     ("gds hierarchy, PE moved", HIERARCHY + ["{hierarchy_moved}"] + HIERARCHY_REFERENCE, 1,
@@ -242,8 +244,8 @@ END DESIGN
 
 
 def make_hierarchy_layouts(folder):
-    """A strip of two PEs as its DEF places them, with the PE's own GDS, and five faulty strips."""
-    faults = ["kept", "renamed", "dropped", "redrawn", "flattened", "moved"]
+    """A strip of two PEs as its DEF places them, with the PE's own GDS, and six faulty strips."""
+    faults = ["kept", "renamed", "dropped", "redrawn", "doubled", "flattened", "moved"]
     names = ["hierarchy_pe"] + [f"hierarchy_{fault}" for fault in faults]
     values = {name: str(Path(folder) / f"{name}.gds") for name in names}
     values["hierarchy_def"] = str(Path(folder) / "hierarchy.def")
@@ -284,6 +286,9 @@ def make_hierarchy_layouts(folder):
             next(iter(pe.each_inst())).delete()
         elif fault == "redrawn":
             inverter.shapes(layout.layer(19, 0)).insert(db.Box(50, 350, 250, 400))
+        elif fault == "doubled":
+            # the cell read twice, as from the kit's GDS and again from the PE's
+            inverter.shapes(layout.layer(19, 0)).insert(db.Box(50, 100, 250, 150))
         elif fault == "flattened":
             for inst in [inst for inst in strip.each_inst() if inst.cell.name == "pe"]:
                 inst.flatten(1)

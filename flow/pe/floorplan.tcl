@@ -77,7 +77,8 @@ check_macros [dict create [$bank0 getName] MY [$bank1 getName] R0 [$field0 getNa
 
 # Rows and taps
 # A 2 um halo keeps cells off the SRAM pin edges, where hold buffers will go.
-set tap_master TAPCELL_ASAP7_75t_[string map {VT ""} [lindex $::env(FLOW_VT) 0]]
+source flow/common/tap.tcl
+set tap_master $flow_tap_master
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x 2.0 -halo_width_y 2.0
 

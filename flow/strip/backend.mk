@@ -22,7 +22,8 @@ STRIP_BE_ENV = $(STRIP_ENV) STRIP_PE_LIB_FF=$(STRIP_PE_LIB_FF) STRIP_PE_CHAINS=$
 	STRIP_CHAINS=$(STRIP_BUILD)/scan_chains.txt STRIP_PE_INSERTION_PS=$(STRIP_PE_INSERTION_PS) \
 	STRIP_ROUTE_SLACK_PS=$(STRIP_ROUTE_SLACK_PS) STRIP_CTS_CLOCK_SLEW_PS=$(STRIP_CTS_CLOCK_SLEW_PS) \
 	STRIP_PE_LEAD_PS=$(STRIP_PE_LEAD_PS) \
-	STRIP_ECO_SLEW_MARGIN=$(STRIP_ECO_SLEW_MARGIN) STRIP_ECO_HOLD_MARGIN_PS=$(STRIP_ECO_HOLD_MARGIN_PS)
+	STRIP_ECO_SLEW_MARGIN=$(STRIP_ECO_SLEW_MARGIN) STRIP_ECO_HOLD_MARGIN_PS=$(STRIP_ECO_HOLD_MARGIN_PS) \
+	STRIP_ROUTE_SPEF=$(STRIP_BUILD)/route.spef
 
 # $(call strip_be_stage,NAME,INPUT) runs flow/strip/NAME.tcl in a fresh session
 define strip_be_stage
@@ -65,9 +66,17 @@ $(STRIP_STAMPS)/route.sha: $(STRIP_BUILD)/cts.odb strip-FORCE
 $(STRIP_BUILD)/route.odb: $(STRIP_STAMPS)/route.sha
 	$(call strip_be_stage,route,$(STRIP_BUILD)/cts.odb)
 
+# Parasitics of the routed database, in a session of their own
+$(STRIP_STAMPS)/extract.sha: $(STRIP_BUILD)/route.odb strip-FORCE
+	$(call strip_stamp,$< flow/strip/extract.tcl flow/strip/corners.tcl flow/strip/settings.tcl,)
+
+$(STRIP_BUILD)/route.spef: $(STRIP_STAMPS)/extract.sha
+	$(call strip_be_stage,extract,$(STRIP_BUILD)/route.odb)
+
 # ECO on the routed database: slew and hold on extracted parasitics
-$(STRIP_STAMPS)/eco.sha: $(STRIP_BUILD)/route.odb strip-FORCE
-	$(call strip_stamp,$< $(STRIP_SDC) $(STRIP_PE_LIB) $(STRIP_PE_LIB_FF) flow/strip/eco.tcl flow/strip/corners.tcl \
+$(STRIP_STAMPS)/eco.sha: $(STRIP_BUILD)/route.odb $(STRIP_BUILD)/route.spef strip-FORCE
+	$(call strip_stamp,$< $(STRIP_SDC) $(STRIP_PE_LIB) $(STRIP_PE_LIB_FF) flow/strip/eco.tcl \
+		flow/strip/extract.tcl flow/strip/corners.tcl \
 		flow/strip/legalize.tcl flow/strip/regions.tcl flow/strip/settings.tcl flow/common/asap7_rc.tcl,$(STRIP_VT) \
 		$(STRIP_ECO_SLEW_MARGIN) $(STRIP_ECO_HOLD_MARGIN_PS))
 
@@ -84,17 +93,18 @@ $(STRIP_BUILD)/final.odb $(STRIP_BUILD)/final.def $(STRIP_BUILD)/final.v $(STRIP
 
 # Stream out. KLayout finds the LEFs relative to the DEF's folder, so the
 # technology file is written there. Until the routed PE's GDS exists, the PE
-# stays an empty cell of its abstract's name.
+# stays an empty cell of its abstract's name. scripts/stream_gds.py reads each
+# library cell once, where the PE's GDS and the cell library's both hold it.
 $(STRIP_BUILD)/klayout.lyt: $(STRIP_BUILD)/final.def
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(STRIP_KIT)/KLayout/asap7.lyt \
 		--output $@ --lef-files $(abspath $(STRIP_LEFS)) --reference-dir $(abspath $(STRIP_BUILD))
 
-$(STRIP_BUILD)/final.gds: $(STRIP_BUILD)/final.def $(STRIP_BUILD)/klayout.lyt $(STRIP_PE_GDS)
+$(STRIP_BUILD)/final.gds: $(STRIP_BUILD)/final.def $(STRIP_BUILD)/klayout.lyt $(STRIP_PE_GDS) scripts/stream_gds.py
 	@echo "strip gds$(if $(STRIP_PE_GDS),, with the PE as an empty cell)"
 	@GDS_ALLOW_EMPTY='$(if $(STRIP_PE_GDS),fakeram.*,pe|fakeram.*)' klayout -zz -rd design_name=strip \
-		-rd in_def=$(STRIP_BUILD)/final.def -rd in_files="$(STRIP_CELL_GDS) $(STRIP_PE_GDS)" -rd seal_file="" \
-		-rd out_file=$@ -rd tech_file=$(STRIP_BUILD)/klayout.lyt -rd layer_map="" \
-		-r $(FLOW_HOME)/util/def2stream.py >$(STRIP_BUILD)/logs/gds.log 2>&1 \
+		-rd in_def=$(STRIP_BUILD)/final.def -rd in_files="$(STRIP_CELL_GDS) $(STRIP_PE_GDS)" \
+		-rd out_file=$@ -rd tech_file=$(STRIP_BUILD)/klayout.lyt \
+		-r scripts/stream_gds.py >$(STRIP_BUILD)/logs/gds.log 2>&1 \
 		|| { tail -20 $(STRIP_BUILD)/logs/gds.log; exit 1; }
 
 # Picture of the routed strip

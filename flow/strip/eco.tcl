@@ -1,4 +1,4 @@
-# Strip ECO on the routed database: slew and hold repair on extracted parasitics, then incremental route
+# Strip ECO on the routed database: slew and hold repair on the routed parasitics, then an incremental route
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
@@ -17,14 +17,13 @@ set reports $::env(STRIP_REPORTS)
 file mkdir $reports
 set block [ord::get_db_block]
 
-# Parasitics of the routed database
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef [file rootname $::env(STRIP_OUT)]_route.spef
-write_spef $spef
+# Parasitics of the routed database, extracted in a session of their own
+# (flow/strip/extract.tcl): an extraction in this session would rewrite the
+# routed wires that the incremental route below keeps.
 foreach corner $corners {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(STRIP_ROUTE_SPEF)
 }
+set spef [file rootname $::env(STRIP_OUT)]_route.spef
 
 # The port budgets count from the mean clock arrival of these parasitics.
 read_sdc $::env(STRIP_SDC)
@@ -41,6 +40,16 @@ report_checks -path_delay max -scenes SS -group_path_count 10 -sort_by_slack -di
 # Only new and resized cells move.
 global_route -start_incremental
 set before [strip_snapshot]
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      dict set pins [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    }
+  }
+  return $pins
+}
+set pins_before [net_pins]
 
 # Clock pins
 # The clock tree stage gives far clock pins their own buffers, so the ECO
@@ -67,8 +76,9 @@ repair_design -slew_margin $::env(STRIP_ECO_SLEW_MARGIN) -cap_margin $::env(STRI
 repair_timing -hold -hold_margin $::env(STRIP_ECO_HOLD_MARGIN_PS) -max_buffer_percent 25 -skip_pin_swap
 strip_legalize $before
 
-# Nets whose pins changed
-set changed 0
+# Nets whose pins changed: on a new, resized or moved cell, or with a pin
+# more or fewer than before
+set changed {}
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -76,7 +86,7 @@ foreach inst [$block getInsts] {
       && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     continue
   }
-  incr changed
+  lappend changed $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
@@ -84,23 +94,153 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "eco: $changed cells new, resized or moved, [dict size $touched] nets touched"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-
-# Every signal and clock net is routed again along the new guides. With only
-# the touched nets stripped, the router's first pass ended with 409,411
-# violations and the run stopped on broken untouched nets (checkConnectivity
-# break on cfg_wdata_west[0], east_rx0_data[4] and 108 more), since the routed
-# database keeps no guides for the nets that the global router left alone.
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+set pins_after [net_pins]
+dict for {name count} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] != $count} {
+    dict set touched $name 1
   }
 }
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+
+# Nets whose pins may lose access next to a new cell. The router stopped on
+# such a pin in a trial that kept every other wire (DRT-1231 on
+# u_north3/rdata_q[22]$_DFF_P_/SE, runs/signoff_1.rst). Every signal or clock
+# pin of another cell or of a PE whose shape lies within half a micron across
+# and one row up or down of a changed cell counts, found by place.
+set dbu [$block getDbUnitsPerMicron]
+set reach_x [expr {round(0.5 * $dbu)}]
+set reach_y [expr {round(0.27 * $dbu)}]
+set bin [expr {2 * $dbu}]
+array set pin_bins {}
+set changed_names {}
+foreach inst $changed {
+  dict set changed_names [$inst getName] 1
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $changed_names [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set entry [list [$net getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+      for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+        lappend pin_bins($bx,$by) $entry
+      }
+    }
+  }
+}
+set neighbours {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach_x}]
+  set y0 [expr {[$box yMin] - $reach_y}]
+  set x1 [expr {[$box xMax] + $reach_x}]
+  set y1 [expr {[$box yMax] + $reach_y}]
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      if {![info exists pin_bins($bx,$by)]} {
+        continue
+      }
+      foreach entry $pin_bins($bx,$by) {
+        lassign $entry name px0 py0 px1 py1
+        if {$px0 <= $x1 && $px1 >= $x0 && $py0 <= $y1 && $py1 >= $y0 && ![dict exists $touched $name]} {
+          dict set neighbours $name 1
+        }
+      }
+    }
+  }
+}
+array unset pin_bins
+
+# Wires of the touched and neighbouring nets are destroyed; every other net
+# keeps its routed wires. A signature of each kept wire shows afterwards
+# whether the router left it as it was.
+proc wire_signature {wire} {
+  set signature {}
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    lappend signature [$wire getOpcode $i] [$wire getData $i]
+  }
+  return [join $signature ,]
+}
+set kept {}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set name [$net getName]
+  set wire [$net getWire]
+  if {[dict exists $touched $name] || [dict exists $neighbours $name]} {
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  } elseif {$wire ne "NULL"} {
+    dict set kept $name [wire_signature $wire]
+  }
+}
+puts "eco: [llength $changed] cells new, resized or moved; [dict size $touched] nets touched,\
+  [dict size $neighbours] nets beside a changed cell; $rerouted nets re-routed, [dict size $kept] routed nets kept"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# Incremental detailed route. If it stops or ends with a violation, every
+# signal and clock net is routed again along the guides, as the stage did
+# before (runs/strip_route_5.rst), and the log keeps the router's lines.
+set incremental_status ok
+if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]} {
+  set incremental_status "stopped: $message"
+} elseif {[detailed_route_num_drvs] > 0} {
+  set incremental_status "[detailed_route_num_drvs] violations left"
+} elseif {![design_is_routed]} {
+  set incremental_status "nets left unrouted"
+}
+if {$incremental_status eq "ok"} {
+  set same 0
+  dict for {name signature} $kept {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL" && [wire_signature $wire] eq $signature} {
+      incr same
+    }
+  }
+  puts "eco: incremental route clean; $same of [dict size $kept] kept nets have the same wires as before"
+  set route_kind incremental
+} else {
+  puts "eco: incremental route $incremental_status; every signal and clock net is routed again"
+  if {[file exists $reports/eco_drc.rpt]} {
+    file rename -force $reports/eco_drc.rpt $reports/eco_drc_incremental.rpt
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  set route_kind full
+}
 if {![design_is_routed]} {
   utl::error FLW 32 "nets left unrouted after the ECO"
 }
+set fd [open $reports/eco_route.txt w]
+puts $fd "route $route_kind"
+puts $fd "incremental $incremental_status"
+puts $fd "cells_changed [llength $changed]"
+puts $fd "nets_touched [dict size $touched]"
+puts $fd "nets_beside_changed [dict size $neighbours]"
+puts $fd "nets_rerouted $rerouted"
+puts $fd "nets_kept [dict size $kept]"
+if {$route_kind eq "incremental"} {
+  puts $fd "nets_kept_same_wires $same"
+}
+close $fd
+set fd [open $reports/eco_cells.txt w]
+foreach inst $changed {
+  puts $fd [$inst getName]
+}
+close $fd
 
 # The database is written ahead of extraction, which drops the router's patches.
 set routed [file rootname $::env(STRIP_OUT)]_routed.odb

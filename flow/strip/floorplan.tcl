@@ -84,9 +84,11 @@ cut_rows -halo_width_x $strip_pe_halo_um -halo_width_y $strip_pe_halo_um
 # Taps
 # The gaps and columns are narrower than tapcell serves beside a macro, so
 # every row gets a tap at its west end and then every strip_tap_pitch_um.
+# The master is the PE's, so the strip's database names one tap master.
 # An ASAP7 tap ties both wells of its row, so no cell is further than the
 # pitch from one.
-set tap [$db findMaster $strip_tap_master]
+source $flow_dir/../common/tap.tcl
+set tap [$db findMaster $flow_tap_master]
 set tap_w [$tap getWidth]
 set tap_pitch [snap_down [um $strip_tap_pitch_um] $site_w]
 set tap_count 0

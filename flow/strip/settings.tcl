@@ -13,8 +13,7 @@ set strip_pe_count  8
 set strip_pe_orient R0
 set strip_pe_halo_um 0.54
 
-# Taps
-set strip_tap_master TAPCELL_ASAP7_75t_R
+# Taps (the master is the PE's, flow/common/tap.tcl)
 set strip_tap_pitch_um 25.0
 
 # Bumps, VDD column first, and the band of M9 straps under each column

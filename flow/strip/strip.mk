@@ -68,7 +68,7 @@ $(STRIP_BUILD)/synth.v: $(STRIP_STAMPS)/synth.sha
 # Floorplan, scan swap, power grid, placement
 $(STRIP_STAMPS)/floorplan.sha: $(STRIP_BUILD)/synth.v strip-FORCE
 	$(call strip_stamp,$< $(STRIP_PE_LEF) flow/strip/floorplan.tcl flow/strip/pins.tcl flow/strip/settings.tcl \
-		flow/common/asap7_lef.tcl,$(STRIP_VT))
+		flow/common/tap.tcl flow/common/asap7_lef.tcl,$(STRIP_VT))
 
 $(STRIP_BUILD)/floorplan.odb: $(STRIP_STAMPS)/floorplan.sha
 	$(call strip_stage,floorplan,$(STRIP_BUILD)/synth.v)
