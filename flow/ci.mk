@@ -55,6 +55,21 @@ check-ir-hierarchy:
 checks-selftest:
 	scripts/checks_selftest.py
 
+# Router markers of the routed strip read back from disk, by rule, layer and place, and against
+# the windows of the strip's sign-off DRC run (scripts/drc_markers.tcl). A listing, not a pass:
+# it fails only when it can't run.
+.PHONY: drc-markers
+MARKERS_DB ?= $(STRIP_BUILD)/final.odb
+MARKERS_SIGNOFF_DRC ?= build/signoff/strip/drc
+
+drc-markers:
+	@mkdir -p build/checks/markers
+	MARKERS_DB=$(MARKERS_DB) MARKERS_OUT=build/checks/markers/strip_final MARKERS_ECO_CELLS=$(STRIP_BUILD)/reports/eco_cells.txt \
+		openroad -no_init -no_splash -threads 4 -exit scripts/drc_markers.tcl > build/checks/markers/strip_final.log 2>&1 \
+		|| { tail -5 build/checks/markers/strip_final.log; exit 1; }
+	$(PYTHON_EXE) scripts/drc_markers_summary.py build/checks/markers/strip_final.tsv --signoff-drc $(MARKERS_SIGNOFF_DRC) \
+		| tee build/checks/markers/strip_final.txt
+
 # Chain maps of both levels for hand-off, from the stitch's chain files and the final netlists
 .PHONY: chain-map
 CHAIN_MAP_OUT ?= build/handoff

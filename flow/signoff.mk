@@ -22,7 +22,7 @@ signoff-strip: signoff-pe
 signoff-own: signoff-strip
 	$(MAKE) check-scan-pe check-mbist check-x-reset CHECK_PE_NETLIST=$(PE_BUILD)/final.v
 	$(MAKE) check-mbist CHECK_PE_NETLIST=$(PE_BUILD)/final.v CHECK_STRIP_NETLIST="--netlist $(STRIP_BUILD)/final.v"
-	$(MAKE) check-scan-strip check-cells-final check-wells check-gds-hierarchy check-ir-hierarchy
+	$(MAKE) check-scan-strip check-cells-final check-wells check-gds-hierarchy check-ir-hierarchy drc-markers
 
 # Flat timing through every PE copy, from the sign-off netlists and parasitics
 # Each run takes some 10 GB, so they go one at a time.

@@ -40,6 +40,7 @@ IR = [sys.executable, "scripts/ir_hierarchy.py", "--pe", f"{CASES_DIR}/ir_hierar
 CHAIN_MAP = [sys.executable, "scripts/chain_map.py"]
 SMALL_STRIP = ["--pe-chains", f"{CASES_DIR}/scan_shift_pe_small.map", "--pe-netlist", f"{CASES_DIR}/scan_shift_pe_small.v",
                "--chains", f"{CASES_DIR}/chain_map_strip_small.chains"]
+MARKERS = [sys.executable, "scripts/drc_markers_summary.py"]
 HIERARCHY = [os.environ.get("PYTHON_EXE", sys.executable), "scripts/check_gds_hierarchy.py"]
 HIERARCHY_REFERENCE = ["{hierarchy_pe}", "{hierarchy_def}"]
 INLINE = [sys.executable, "flow/handoff/inline_sdc.py"]
@@ -125,6 +126,10 @@ CASES = [
      "check_wells: FAIL no tap cell TAPCELL_ASAP7_75t_* under top"),
     ("wells, empty file", WELLS + ["{wells_empty}", "top"], 1,
      "check_wells: FAIL unreadable"),
+    ("drc markers, three markers", MARKERS + [f"{CASES_DIR}/drc_markers_good.tsv"], 0,
+     "      1  Corner Spacing on M2"),
+    ("drc markers, box not a number", MARKERS + [f"{CASES_DIR}/drc_markers_bad.tsv"], 1,
+     "drc_markers_summary: FAIL tests/cases/drc_markers_bad.tsv:2: unparsed box"),
     ("gds hierarchy, PE kept", HIERARCHY + ["{hierarchy_kept}"] + HIERARCHY_REFERENCE, 0,
      "check_gds_hierarchy: PASS pe is placed 2 times as an instance of its own GDS cell"),
     ("gds hierarchy, child cell renamed", HIERARCHY + ["{hierarchy_renamed}"] + HIERARCHY_REFERENCE, 1,
@@ -363,7 +368,7 @@ def main():
         if not {"scripts/count_cells.py", "scripts/check_wells.py", "scripts/liberty_early_arcs.py",
                 f"{CASES_DIR}/parallel_arcs.tcl", "scripts/check_gds_hierarchy.py",
                 "scripts/chain_map.py", "scripts/flat_summary.py", "scripts/ir_hierarchy.py",
-                "flow/handoff/inline_sdc.py", "flow/handoff/check_lef.py"} & set(command):
+                "flow/handoff/inline_sdc.py", "flow/handoff/check_lef.py", "scripts/drc_markers_summary.py"} & set(command):
             command += ["--build", str(BUILD / f"case{index}")]
         try:
             result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT, timeout=600)
