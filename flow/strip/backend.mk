@@ -12,6 +12,8 @@ STRIP_CTS_CLOCK_SLEW_PS   ?= 50
 STRIP_PE_LEAD_PS          ?= 0
 STRIP_ECO_SLEW_MARGIN     ?= 20
 STRIP_ECO_HOLD_MARGIN_PS  ?= 10
+# full or incremental (flow/strip/eco.tcl)
+STRIP_ECO_ROUTE           ?= full
 
 STRIP_KIT := $(FLOW_HOME)/platforms/asap7
 STRIP_LEFS = $(STRIP_KIT)/lef/asap7_tech_1x_201209.lef \
@@ -23,7 +25,7 @@ STRIP_BE_ENV = $(STRIP_ENV) STRIP_PE_LIB_FF=$(STRIP_PE_LIB_FF) STRIP_PE_CHAINS=$
 	STRIP_ROUTE_SLACK_PS=$(STRIP_ROUTE_SLACK_PS) STRIP_CTS_CLOCK_SLEW_PS=$(STRIP_CTS_CLOCK_SLEW_PS) \
 	STRIP_PE_LEAD_PS=$(STRIP_PE_LEAD_PS) \
 	STRIP_ECO_SLEW_MARGIN=$(STRIP_ECO_SLEW_MARGIN) STRIP_ECO_HOLD_MARGIN_PS=$(STRIP_ECO_HOLD_MARGIN_PS) \
-	STRIP_ROUTE_SPEF=$(STRIP_BUILD)/route.spef
+	STRIP_ROUTE_SPEF=$(STRIP_BUILD)/route.spef STRIP_ECO_ROUTE=$(STRIP_ECO_ROUTE)
 
 # $(call strip_be_stage,NAME,INPUT) runs flow/strip/NAME.tcl in a fresh session
 define strip_be_stage
@@ -78,7 +80,7 @@ $(STRIP_STAMPS)/eco.sha: $(STRIP_BUILD)/route.odb $(STRIP_BUILD)/route.spef stri
 	$(call strip_stamp,$< $(STRIP_SDC) $(STRIP_PE_LIB) $(STRIP_PE_LIB_FF) flow/strip/eco.tcl \
 		flow/strip/extract.tcl flow/strip/corners.tcl \
 		flow/strip/legalize.tcl flow/strip/regions.tcl flow/strip/settings.tcl flow/common/asap7_rc.tcl,$(STRIP_VT) \
-		$(STRIP_ECO_SLEW_MARGIN) $(STRIP_ECO_HOLD_MARGIN_PS))
+		$(STRIP_ECO_SLEW_MARGIN) $(STRIP_ECO_HOLD_MARGIN_PS) $(STRIP_ECO_ROUTE))
 
 $(STRIP_BUILD)/eco.odb: $(STRIP_STAMPS)/eco.sha
 	$(call strip_be_stage,eco,$(STRIP_BUILD)/route.odb)

@@ -166,6 +166,10 @@ proc wire_signature {wire} {
   }
   return [join $signature ,]
 }
+set route_mode $::env(STRIP_ECO_ROUTE)
+if {$route_mode ni {incremental full}} {
+  utl::error FLW 34 "STRIP_ECO_ROUTE is '$route_mode', not incremental or full"
+}
 set kept {}
 set rerouted 0
 foreach net [$block getNets] {
@@ -174,7 +178,7 @@ foreach net [$block getNets] {
   }
   set name [$net getName]
   set wire [$net getWire]
-  if {[dict exists $touched $name] || [dict exists $neighbours $name]} {
+  if {$route_mode eq "full" || [dict exists $touched $name] || [dict exists $neighbours $name]} {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
@@ -187,11 +191,18 @@ puts "eco: [llength $changed] cells new, resized or moved; [dict size $touched] 
   [dict size $neighbours] nets beside a changed cell; $rerouted nets re-routed, [dict size $kept] routed nets kept"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-# Incremental detailed route. If it stops or ends with a violation, every
-# signal and clock net is routed again along the guides, as the stage did
-# before (runs/strip_route_5.rst), and the log keeps the router's lines.
+# Detailed route. STRIP_ECO_ROUTE = full routes every signal and clock net
+# again along the guides. With incremental, only the nets above are routed;
+# if that stops or ends with a violation, every net is routed again and the
+# log keeps the router's lines. On this strip the incremental route ended
+# clean but lengthened a re-routed net: net460, from u_west/u_tx0/_568_ to the
+# port buffer output460, re-routed because a pin of it lies beside a changed
+# cell, went from 14.9 to 63.0 fF and left setup at SS at -174.9 ps against
+# +29.3 ps before the ECO (runs/strip_taps_1.rst), so the flow routes in full.
 set incremental_status ok
-if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]} {
+if {$route_mode eq "full"} {
+  set incremental_status "not run (STRIP_ECO_ROUTE = full)"
+} elseif {[catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]} {
   set incremental_status "stopped: $message"
 } elseif {[detailed_route_num_drvs] > 0} {
   set incremental_status "[detailed_route_num_drvs] violations left"
@@ -209,7 +220,7 @@ if {$incremental_status eq "ok"} {
   puts "eco: incremental route clean; $same of [dict size $kept] kept nets have the same wires as before"
   set route_kind incremental
 } else {
-  puts "eco: incremental route $incremental_status; every signal and clock net is routed again"
+  puts "eco: incremental route $incremental_status; every signal and clock net is routed"
   if {[file exists $reports/eco_drc.rpt]} {
     file rename -force $reports/eco_drc.rpt $reports/eco_drc_incremental.rpt
   }
