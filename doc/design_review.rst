@@ -201,3 +201,23 @@ of the routed design. Each names the run or check that now covers it.
      - minor
      - None needed. ``scripts/check_gds_hierarchy.py`` (``make check-gds-hierarchy``) shows each PE copy to be an instance of the PE's own GDS cell, with the same children, placements and shapes, so the row stays.
      - ``make check-gds-hierarchy`` on the GDS of runs/signoff_1.rst
+   * - I6
+     - The strip's rows were tapped with TAPCELL_ASAP7_75t_R and the PE's with TAPCELL_ASAP7_75t_L. The sign-off's well-tap item counts a tap by a master that the level's own database places, so it counted none of the taps inside the PE copies and flagged 2,336 wells there, a row that had stood as a fault of the command.
+     - serious
+     - One tap master at both levels, chosen in ``flow/common/tap.tcl``: the strip takes the PE's TAPCELL_ASAP7_75t_L. A tap ties the wells the same way at either threshold voltage.
+     - runs/strip_taps_1.rst (sign-off lvs of the rebuilt strip); sign-off ``lvs``
+   * - I7
+     - ``drt::check_drc`` on the routed strip read back from disk reports markers where the router ended with none, and they had not been looked into.
+     - moderate
+     - None to the layout yet. ``make drc-markers`` lists them by rule, layer and place and looks them up in the sign-off's DRC windows. On the strip's route database, 120 markers, 109 of them between shapes of one net and none at a PE pin; extraction changes none of them. On the PE, none of the 201 markers in the sign-off's DRC windows has a judged deck marker near it, and 242 of 359 are of the LEF58 end-of-line keep-out rule, which the deck does not have. Why the router's own count differs is not found.
+     - runs/strip_taps_1.rst (marker tables); ``make drc-markers`` in ``make signoff``
+   * - I8
+     - The ECO extracted parasitics in its own routing session, which rewrites every routed wire, and then routed every net again.
+     - minor
+     - The parasitics are extracted in a stage of their own (``flow/strip/extract.tcl``) and read from SPEF, and ``STRIP_ECO_ROUTE`` selects an incremental or a full detailed route. An incremental route re-routed 4,928 nets, kept 15,872 of 16,106 others exactly and ended clean, but setup fell to -174.9 ps (and to -199.3 ps with a full route), since the nets beside new cells lost their wires ahead of the incremental global route, which re-routed one of them at four times its capacitance. The stage now destroys wires after that route; the result of that order is open.
+     - runs/strip_taps_1.rst (ECO route); runs/signoff_1.rst (first trial)
+   * - I9
+     - The strip's GDS held the shapes of 98 library cells twice: the stream read each GDS file into the layout with KLayout's default rule, which adds a cell's shapes to a cell of the same name, and the PE's GDS carries the library cells that it places.
+     - minor
+     - ``scripts/stream_gds.py`` streams the strip: it reads each file with the rule that overwrites, after checking that every cell it shares with the layout has the same shapes. ``scripts/check_gds_hierarchy.py`` now fails on a cell with doubled shapes (self-test case).
+     - runs/strip_taps_1.rst (``make check-gds-hierarchy``)

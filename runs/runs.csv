@@ -40,3 +40,4 @@ signoff_1,strip,flat,30.3,0,3.0,,,,,every mode through every PE copy; PE-interna
 signoff_1b,strip,signoff,29.9,0,3.5,0,0,2608.2,17838,second make signoff of the closing run at 9236b75: PE SIGNOFF PASS; strip SIGNOFF OPEN (lvs wells tool row only); record passes; own checks pass
 eco_trial_1,strip,eco,29.0,0,3.4,0,0,,,scratch incremental ECO route on signoff_1's route.odb with parasitics read from SPEF and one DRT-1231 net stripped: clean in 27:29 against 25:29 for the full re-route; not adopted
 release_1_0,strip,release,29.9,0,3.5,0,0,2608.2,17838,signoff run --release: PE PASS; strip FAIL on lvs wells (tool row) alone; views from signoff_1
+eco_incremental_2,strip,eco,-174.9,-178.3,-4.3,0,0,,,incremental ECO route on strip_taps_1 (4928 nets re-routed incl. 2553 beside changed cells; 15872 of 16106 kept nets unchanged): router clean in 26:30 but net460 detoured 14.9 to 63.0 fF; stage stopped on FLW-0033; flow keeps full re-route

@@ -1,0 +1,154 @@
+Strip taps 1: one tap master, one copy of each cell, and the ECO route
+=====================================================================
+
+This run rebuilds the strip from synthesis on the routed PE, with one well-tap
+master at both levels (``flow/common/tap.tcl``), the strip's GDS streamed by
+``scripts/stream_gds.py``, and the ECO's parasitics extracted in a stage of
+their own (``flow/strip/extract.tcl``). It also tries the ECO's incremental
+route and lists the router's markers on the routed databases read back from
+disk. It is a development build, not a closing run: the build folder started
+empty, but the stages ran as separate ``make`` calls in the working tree, and
+the PE was built at 7f0b3da (its flow inputs are those of runs/signoff_1.rst;
+``flow/pe/floorplan.tcl`` has since taken its tap master from
+``flow/common/tap.tcl``, the same TAPCELL_ASAP7_75t_L).
+
+=================  ==========================================================
+PE                 7f0b3da, ``make pe-finish pe-final-views`` (NUM_CORES = 8)
+Strip              a108eaf, ``make strip-route``, then ``make strip-gds``
+                   (STRIP_THREADS = 4) with the ECO as in the commit that
+                   adds this record
+Sign-off           ``signoff run -j 8`` on each level
+=================  ==========================================================
+
+PE
+--
+
+``signoff run -j 8 signoff/pe.toml`` on the rebuilt PE gives the closing
+run's figures to the last digit::
+
+    figures: ... synth_cells=24009 die_area_um2=9712.5 core_area_um2=9257 cell_area_um2=3679
+             wire_length_um=1.9703e+05 power_mw=18.772 period_ns=1.25 setup_slack_ns=0.011197
+             hold_slack_ns=0.000319 timed_endpoints=36109 ...
+    SIGNOFF PASS pe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Well taps (design review I6)
+----------------------------
+
+The floorplan places 5,556 taps in 4,380 rows, all TAPCELL_ASAP7_75t_L, the
+PE's master. The strip's database thus names the one tap master that also
+sits in every PE copy.
+
+The strip's sign-off lvs, which holds the well-tap item, has not run on
+this build yet: the ECO stage stopped twice (below), so no final database
+existed when this record was written.
+
+Doubled shapes (design review I9)
+---------------------------------
+
+Not streamed yet on this build, for the same reason. ``scripts/stream_gds.py``
+and the stricter ``check_gds_hierarchy.py`` have run only on their self-test
+cases.
+
+ECO route (design review I8)
+----------------------------
+
+The route stage ended with 0 violations. ``flow/strip/extract.tcl`` wrote the
+routed parasitics (21,055 nets) in a session of its own, and the ECO read them
+for each corner. Its repair came out as in the closing run: 54 buffers and 27
+resized cells for slew, 1,152 hold buffers, 1,233 cells new, resized or moved.
+
+The incremental route re-routed 4,928 nets: 2,375 whose pins changed and
+2,553 with a pin shape within 0.5 um across and one row up or down of a
+changed cell. It kept the wires of the other 16,106 routed nets. The router
+ended clean::
+
+    Pass 0  5,294 violations  11:46
+    Pass 1    370             12:04
+    Pass 2    178              1:44
+    Pass 3      7              0:48
+    Pass 4      0              0:08      total 26:30
+    eco: incremental route clean; 15872 of 16106 kept nets have the same wires as before
+
+(the same wires: the same opcodes and data in every entry of the net's
+``dbWire``). Timing after the route did not hold, and the stage stopped on its
+gate::
+
+    SS setup_wns_ps -174.9   (29.3 before the ECO)
+    FF hold_wns_ps -4.3      (-24.7 before the ECO)
+    [ERROR FLW-0033] ECO left setup at SS -174.9 ps, against 29.3 ps before
+
+The worst path runs from ``u_west/u_tx0/head_data[8]`` through
+``u_west/u_tx0/_568_`` (INVx1, 262.6 ps) and the port buffer ``output460``
+(573.7 ps) to ``mem_tx0_data[8]``. Its net ``net460`` holds 14.9 fF in the
+route stage's SPEF and 63.0 fF after the incremental route (13 and 29
+resistor lines). Neither of its two cells changed: it was re-routed only
+because one of its pins lies beside a changed cell.
+
+The same stage with ``STRIP_ECO_ROUTE = full`` (every wire destroyed and
+routed again, as in runs/signoff_1.rst) first stopped in the incremental
+global route (``GRT-0232 Routing congestion too high``), since it destroyed
+every wire ahead of ``global_route -end_incremental``. With only the
+touched and neighbouring nets' wires destroyed ahead of it and the rest
+after, the router ended clean (3,872 and 517 violations in its first passes,
+1 and then 0 in its last two), but setup stopped the stage again::
+
+    [ERROR FLW-0033] ECO left setup at SS -199.3 ps, against 29.3 ps before
+
+on the same path (``output460`` 582.4 ps). So the detour does not come from
+the incremental detailed route: in both runs the touched and neighbouring
+nets lost their wires ahead of ``global_route -end_incremental``, which then
+routed them globally again, while the closing run's ECO and the earlier
+trial destroyed wires only after it. ``flow/strip/eco.tcl`` now destroys
+them after it in both modes.
+
+A third ECO (full, the flow's default) and an incremental one in a scratch
+folder were started on this order at the commit that adds this record;
+their results are not in it.
+
+Router markers (design review I7)
+---------------------------------
+
+``scripts/drc_markers.tcl`` runs ``drt::check_drc`` on a database read back
+from disk, lists each marker by rule, layer and place, and with
+``MARKERS_EXTRACT=1`` extracts parasitics in the same session and checks
+again. ``scripts/drc_markers_summary.py`` looks each marker up in the
+sign-off's DRC windows.
+
+======================  =======  ===============  ===================================
+Database                Markers  After extraction Place
+======================  =======  ===============  ===================================
+PE ``final.odb``        359      359              355 channel, 4 clock
+Strip ``route.odb``     120      120              88 channel, 19 PE edge, 13 clock
+======================  =======  ===============  ===================================
+
+On the strip's ``route.odb`` the route stage's own router ended with
+``Number of violations = 0``; read back, 120 markers, the same count as on
+the closing run's ``route.odb``. By rule: Lef58EolKeepOut 83 (M2 to M5),
+Metal Spacing 21, Corner Spacing 8, Lef58SpacingEndOfLine 5, Min Width 3.
+109 of the 120 name one net only, so they lie between shapes of the same
+net; none lies within 0.5 um of a PE pin. Extraction in the session changes
+no marker, so the markers do not come from the extraction that rewrites the
+wires.
+
+On the PE, 201 of its 359 markers lie in the 36 windows that its sign-off
+DRC ran on. The deck reported nothing within 0.2 um of 141 of them, and
+near the other 60 only rules that the sign-off counts as stock and does not
+judge (M4.S.5, V1.S.4, via auxiliary rules, M1.S.2, LIG.S.4-5). The deck
+checks M2 and M3 width, spacing and corner spacing, and has no end-of-line
+keep-out rule (the LEF58 rule behind 242 of the PE's markers). So by the
+sign-off deck none of the markers it could see is a violation, and the
+Lef58 end-of-line markers are of a rule that only the router holds.
+
+Not found: why the router's count in its own session is 0 and the check of
+the reloaded database is not. The markers were not traced to the router's
+patches or to the database's write and read.
+
+
+
+Not run
+-------
+
+- A closing run (``make signoff`` from a fresh clone) at this flow.
+- The reverse of the tap trial (the taps swapped back to
+  TAPCELL_ASAP7_75t_R on a scratch copy of the routed strip,
+  ``flow/strip/trial_tap_master.tcl``), which needs the final database.

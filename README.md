@@ -40,13 +40,21 @@ Known weaknesses, each written up in the run named:
   buses at about twice the wire capacitance of the eastern ones, and on a
   scratch build the east taps came out up to 35 ps earlier than at global
   route (runs/strip_route_5.rst).
-- The ECO stage re-routes every net. An incremental route works once the
-  ECO stops extracting parasitics in the routing session, but took two
-  minutes longer in a trial, so the flow keeps the full re-route
-  (runs/signoff_1.rst).
-- `drt::check_drc` on the reloaded routed strip reports 97 markers where the
-  router ended with none. Sign-off's DRC passes, on 213 of the strip's 1,065
-  windows. The markers were not looked into (runs/signoff_1.rst).
+- The ECO stage is not settled. It now reads parasitics extracted in a
+  stage of its own. On a rebuilt strip both an incremental and a full
+  re-route ended clean but missed setup by 175 and 199 ps, since the nets
+  beside new cells lost their wires ahead of the incremental global route,
+  which then re-routed one of them four times as long. The stage now
+  destroys wires after that route, as the closing run's did; that order has
+  not yet run to the end at this commit (runs/strip_taps_1.rst).
+- `drt::check_drc` on a routed database read back from disk reports markers
+  where the router ended with none: 120 on the strip's route database, 109
+  of them between shapes of one net, none at a PE pin, and the same after
+  extraction. On the PE, none of those that lie in its sign-off DRC windows
+  has a judged deck marker near it, and most are of an end-of-line keep-out
+  rule that the deck does not have. Why the router's own count differs is
+  not found, and sign-off's DRC reads a fifth of the strip's windows
+  (runs/strip_taps_1.rst, `make drc-markers`).
 - One mutant of the strip survives: an output queue's count_two inverted in
   the load of its second entry. The issue rule never lets an output queue be
   full with an entry arriving, and with one entry the extra load only writes
