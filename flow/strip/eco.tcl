@@ -156,6 +156,13 @@ foreach inst $changed {
 }
 array unset pin_bins
 
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# The wires are destroyed after the incremental global route. Destroyed
+# ahead of it, every such net was routed globally again: on the rebuilt strip
+# net460, re-routed only because a pin of it lies beside a new cell, went
+# from 14.9 to 63.0 fF, and setup at SS fell to -174.9 ps after an incremental
+# and -199.3 ps after a full detailed route (runs/strip_taps_1.rst).
 # Wires of the touched and neighbouring nets are destroyed; every other net
 # keeps its routed wires. A signature of each kept wire shows afterwards
 # whether the router left it as it was.
@@ -178,7 +185,7 @@ foreach net [$block getNets] {
   }
   set name [$net getName]
   set wire [$net getWire]
-  if {$route_mode eq "full" || [dict exists $touched $name] || [dict exists $neighbours $name]} {
+  if {[dict exists $touched $name] || [dict exists $neighbours $name]} {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
@@ -189,18 +196,16 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $changed] cells new, resized or moved; [dict size $touched] nets touched,\
   [dict size $neighbours] nets beside a changed cell; $rerouted nets re-routed, [dict size $kept] routed nets kept"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 # Detailed route. STRIP_ECO_ROUTE = full routes every signal and clock net
 # again along the guides. With incremental, only the nets above are routed;
 # if that stops or ends with a violation, every net is routed again and the
-# log keeps the router's lines. On this strip the incremental route ended
-# clean but lengthened a re-routed net: net460, from u_west/u_tx0/_568_ to the
-# port buffer output460, re-routed because a pin of it lies beside a changed
-# cell, went from 14.9 to 63.0 fF and left setup at SS at -174.9 ps against
-# +29.3 ps before the ECO (runs/strip_taps_1.rst), so the flow routes in full.
+# log keeps the router's lines.
 set incremental_status ok
 if {$route_mode eq "full"} {
+  # Destroyed ahead of -end_incremental, every net counts as changed and the
+  # global router stops on congestion (GRT-0232), so the full route strips
+  # every wire here.
   set incremental_status "not run (STRIP_ECO_ROUTE = full)"
 } elseif {[catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]} {
   set incremental_status "stopped: $message"
@@ -224,11 +229,16 @@ if {$incremental_status eq "ok"} {
   if {[file exists $reports/eco_drc.rpt]} {
     file rename -force $reports/eco_drc.rpt $reports/eco_drc_incremental.rpt
   }
+  set rerouted 0
   foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      incr rerouted
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
+  set kept {}
   detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
   set route_kind full
 }
