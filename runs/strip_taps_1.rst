@@ -45,9 +45,23 @@ existed when this record was written.
 Doubled shapes (design review I9)
 ---------------------------------
 
-Not streamed yet on this build, for the same reason. ``scripts/stream_gds.py``
-and the stricter ``check_gds_hierarchy.py`` have run only on their self-test
-cases.
+``scripts/stream_gds.py`` stopped on the rebuilt strip, as it should when a
+cell would change::
+
+    [INFO] asap7sc7p5t_28_L_220121a.gds: 212 cells, 0 already read with the same shapes
+    [INFO] asap7sc7p5t_28_R_220121a.gds: 212 cells, 0 already read with the same shapes
+    [ERROR] cell 'VIA_VIA23_1_3_36_36' in build/pe/final.gds differs from the cell of that name already read
+    [ERROR] cell 'VIA_VIA34_1_2_58_52' in build/pe/final.gds differs from the cell of that name already read
+    [ERROR] cell 'VIA_VIA45_1_2_58_58' in build/pe/final.gds differs from the cell of that name already read
+    [ERROR] cell 'VIA_via5_6_120_288_1_2_58_322' in build/pe/final.gds differs from the cell of that name already read
+    [INFO] final.gds: 164 cells, 98 already read with the same shapes
+
+The 98 cells that the PE's GDS shares with the cell libraries are the 98
+that the closing run's GDS held twice. The four via cells are new: the strip
+and the PE each define a generated via of the same name with other shapes,
+and the stream of runs/signoff_1.rst, which added shapes of equal names,
+gave both levels the union of the two. The sign-off's DRC and LVS passed on
+that GDS, but the vias in it were not those of either database.
 
 ECO route (design review I8)
 ----------------------------
@@ -101,9 +115,17 @@ routed them globally again, while the closing run's ECO and the earlier
 trial destroyed wires only after it. ``flow/strip/eco.tcl`` now destroys
 them after it in both modes.
 
-A third ECO (full, the flow's default) and an incremental one in a scratch
-folder were started on this order at the commit that adds this record;
-their results are not in it.
+With the wires destroyed after the incremental global route (e32a767), the
+full route (the flow's default) re-routed all 21,055 nets and ended clean,
+and timing came back to the closing run's::
+
+    SS setup_wns_ps 31.1     FF hold_wns_ps 2.9     SS hold_wns_ps 16.5
+
+An incremental route in a scratch folder on the same order ended clean
+too::
+
+    eco: incremental route clean; 16023 of 16106 kept nets have the same wires as before
+
 
 Router markers (design review I7)
 ---------------------------------
