@@ -214,10 +214,10 @@ of the routed design. Each names the run or check that now covers it.
    * - I8
      - The ECO extracted parasitics in its own routing session, which rewrites every routed wire, and then routed every net again.
      - minor
-     - The parasitics are extracted in a stage of their own (``flow/strip/extract.tcl``) and read from SPEF, and ``STRIP_ECO_ROUTE`` selects an incremental or a full detailed route. An incremental route re-routed 4,928 nets, kept 15,872 of 16,106 others exactly and ended clean, but setup fell to -174.9 ps (and to -199.3 ps with a full route), since the nets beside new cells lost their wires ahead of the incremental global route, which re-routed one of them at four times its capacitance. The stage now destroys wires after that route; the result of that order is open.
+     - The parasitics are extracted in a stage of their own (``flow/strip/extract.tcl``) and read from SPEF, and ``STRIP_ECO_ROUTE`` selects an incremental or a full detailed route. Wires are destroyed after the incremental global route: destroyed ahead of it, the nets beside new cells were routed globally again and one came out at four times its capacitance (setup -174.9 ps). In that order the incremental route ends clean, keeps 16,023 of 16,106 untouched nets exactly and gives setup +28.4 ps and FF hold +2.1 ps, against +31.1 and +2.9 ps for the full route, which is two minutes faster and stays the default.
      - runs/strip_taps_1.rst (ECO route); runs/signoff_1.rst (first trial)
    * - I9
-     - The strip's GDS held the shapes of 98 library cells twice: the stream read each GDS file into the layout with KLayout's default rule, which adds a cell's shapes to a cell of the same name, and the PE's GDS carries the library cells that it places.
+     - The strip's GDS held the shapes of 98 cells twice or merged: the stream read each GDS file into the layout with KLayout's default rule, which adds a cell's shapes to a cell of the same name, and the PE's GDS carries the library cells that it places and vias of the same names as the strip's.
      - minor
-     - ``scripts/stream_gds.py`` streams the strip: it reads each file with the rule that overwrites, after checking that every cell it shares with the layout has the same shapes. ``scripts/check_gds_hierarchy.py`` now fails on a cell with doubled shapes (self-test case).
+     - ``scripts/stream_gds.py`` streams the strip: it reads each file with the rule that overwrites, after checking that every cell it shares with the layout has the same shapes. Four vias that the strip and the PE each generate under one name with other shapes, which the old stream had merged into both, are kept apart (the strip's renamed). ``scripts/check_gds_hierarchy.py`` now fails on a cell with doubled shapes (self-test case) and passes on the rebuilt strip with none.
      - runs/strip_taps_1.rst (``make check-gds-hierarchy``)

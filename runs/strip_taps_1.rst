@@ -45,8 +45,8 @@ existed when this record was written.
 Doubled shapes (design review I9)
 ---------------------------------
 
-``scripts/stream_gds.py`` stopped on the rebuilt strip, as it should when a
-cell would change::
+``scripts/stream_gds.py`` first stopped on the rebuilt strip, as it should
+when a cell would change::
 
     [INFO] asap7sc7p5t_28_L_220121a.gds: 212 cells, 0 already read with the same shapes
     [INFO] asap7sc7p5t_28_R_220121a.gds: 212 cells, 0 already read with the same shapes
@@ -54,14 +54,26 @@ cell would change::
     [ERROR] cell 'VIA_VIA34_1_2_58_52' in build/pe/final.gds differs from the cell of that name already read
     [ERROR] cell 'VIA_VIA45_1_2_58_58' in build/pe/final.gds differs from the cell of that name already read
     [ERROR] cell 'VIA_via5_6_120_288_1_2_58_322' in build/pe/final.gds differs from the cell of that name already read
-    [INFO] final.gds: 164 cells, 98 already read with the same shapes
 
-The 98 cells that the PE's GDS shares with the cell libraries are the 98
-that the closing run's GDS held twice. The four via cells are new: the strip
-and the PE each define a generated via of the same name with other shapes,
-and the stream of runs/signoff_1.rst, which added shapes of equal names,
-gave both levels the union of the two. The sign-off's DRC and LVS passed on
-that GDS, but the vias in it were not those of either database.
+The PE's GDS shares 98 cells with what was read before it: 94 library cells
+with the same shapes, which the closing run's GDS held twice, and four vias
+that the strip's DEF and the PE's each generate under the same name with
+other shapes. The stream of runs/signoff_1.rst, which added the shapes of
+cells of equal names, gave both levels the union of the two vias. The
+sign-off's DRC and LVS passed on that GDS, but its vias were not those of
+either database. The script now renames the strip's own copy of such a via
+(the design's name appended) and keeps the PE's under its name::
+
+    [INFO] via 'VIA_VIA23_1_3_36_36' of strip differs from the one in final.gds: strip's is renamed 'VIA_VIA23_1_3_36_36_strip'
+    ... (three more)
+    [INFO] final.gds: 164 cells, 98 already read, 94 of them with the same shapes, 4 vias renamed
+    [INFO] wrote build/strip/final.gds: 212 cells, 0 errors
+
+``make check-gds-hierarchy`` on that GDS::
+
+    check_gds_hierarchy: 163 cells below pe (13 via cells, 148 library cells, empty: fakeram_256x64, fakeram_32x46), 0 missing, 0 added
+    check_gds_hierarchy: no cell below pe holds a shape twice
+    check_gds_hierarchy: PASS pe is placed 8 times as an instance of its own GDS cell
 
 ECO route (design review I8)
 ----------------------------
@@ -121,10 +133,25 @@ and timing came back to the closing run's::
 
     SS setup_wns_ps 31.1     FF hold_wns_ps 2.9     SS hold_wns_ps 16.5
 
-An incremental route in a scratch folder on the same order ended clean
-too::
+An incremental route (``STRIP_ECO_ROUTE = incremental``) in a scratch folder
+on the same order ended clean too. Against the full route:
 
-    eco: incremental route clean; 16023 of 16106 kept nets have the same wires as before
+=======================  =========================  =========================
+Figure                   incremental                full (the flow's)
+=======================  =========================  =========================
+Nets re-routed           4,928                      21,055
+Kept nets, same wires    16,023 of 16,106           none kept
+Router passes            5,086, 449, 194, 13, 1,    3,754, 575, 221, 2, 0
+                         1, 0
+Detailed route time      24:49                      22:43
+Setup at SS              +28.4 ps                   +31.1 ps
+Hold at FF / SS          +2.1 / +17.3 ps            +2.9 / +16.5 ps
+=======================  =========================  =========================
+
+(the ECO stage's own analysis on its own extraction, four threads.) The
+incremental route keeps 99.5% of the untouched nets, but it is two minutes
+slower and 2.7 ps of setup and 0.8 ps of FF hold worse, so the full route
+stays the flow's default and the signed-off database below comes from it.
 
 
 Router markers (design review I7)

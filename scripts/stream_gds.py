@@ -13,7 +13,10 @@ GDS and a hardened block's GDS define (the block's GDS carries the cells that it
 places) then holds every shape twice. Here each GDS file is read with the rule that
 overwrites, so every cell is streamed once; and before a file is read, each cell that
 it shares with the layout (other than a cell cleared above) must have the same shapes
-in both, so no overwrite can change a cell's layout without an error.
+in both, so no overwrite can change a cell's layout without an error. The one
+exception is a via that the DEF generated under the name of one of the block's
+with other shapes: the top level's keeps its shapes under the name with the
+design's name appended, and the block's keeps its own name.
 """
 
 import os
@@ -60,16 +63,30 @@ def merge(pya_mod, tech_file, in_def, design_name, in_files, out_file, allow_emp
         incoming = pya_mod.Layout()
         incoming.read(fn)
         shared = 0
+        renamed = 0
         for cell in incoming.each_cell():
             if not main.has_cell(cell.name) or cell.name in cleared and main.cell(cell.name).is_empty():
                 continue
             shared += 1
             if cell_shapes(incoming, cell) != cell_shapes(main, main.cell(cell.name)):
-                print("[ERROR] cell '%s' in %s differs from the cell of that name already read"
-                      % (cell.name, fn))
-                errors += 1
-        print("[INFO] %s: %d cells, %d already read with the same shapes"
-              % (os.path.basename(fn), incoming.cells(), shared))
+                if cell.name.startswith("VIA_") and cell.name not in cleared:
+                    # A via that the DEF generated under the same name as one of the
+                    # block's, with other shapes: the layout's own keeps its shapes
+                    # under a new name, and the block's keeps its name.
+                    new_name = cell.name + "_" + design_name
+                    if main.has_cell(new_name):
+                        print("[ERROR] cell '%s' exists already" % new_name)
+                        errors += 1
+                    main.rename_cell(main.cell(cell.name).cell_index(), new_name)
+                    print("[INFO] via '%s' of %s differs from the one in %s: %s's is renamed '%s'"
+                          % (cell.name, design_name, os.path.basename(fn), design_name, new_name))
+                    renamed += 1
+                else:
+                    print("[ERROR] cell '%s' in %s differs from the cell of that name already read"
+                          % (cell.name, fn))
+                    errors += 1
+        print("[INFO] %s: %d cells, %d already read, %d of them with the same shapes, %d vias renamed"
+              % (os.path.basename(fn), incoming.cells(), shared, shared - renamed - errors, renamed))
         main.read(fn, overwrite)
         # A cell read from a file is no longer an empty placeholder.
         cleared = {name for name in cleared if main.cell(name).is_empty()}

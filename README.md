@@ -40,13 +40,11 @@ Known weaknesses, each written up in the run named:
   buses at about twice the wire capacitance of the eastern ones, and on a
   scratch build the east taps came out up to 35 ps earlier than at global
   route (runs/strip_route_5.rst).
-- The ECO stage is not settled. It now reads parasitics extracted in a
-  stage of its own. On a rebuilt strip both an incremental and a full
-  re-route ended clean but missed setup by 175 and 199 ps, since the nets
-  beside new cells lost their wires ahead of the incremental global route,
-  which then re-routed one of them four times as long. The stage now
-  destroys wires after that route, as the closing run's did; that order has
-  not yet run to the end at this commit (runs/strip_taps_1.rst).
+- The ECO stage routes every net again. It now reads parasitics extracted
+  in a stage of its own, and an incremental route (`STRIP_ECO_ROUTE =
+  incremental`) ends clean keeping 16,023 of 16,106 untouched nets, but it is
+  two minutes slower and 2.7 ps of setup worse, so it is not the default
+  (runs/strip_taps_1.rst).
 - `drt::check_drc` on a routed database read back from disk reports markers
   where the router ended with none: 120 on the strip's route database, 109
   of them between shapes of one net, none at a PE pin, and the same after
