@@ -41,3 +41,4 @@ signoff_1b,strip,signoff,29.9,0,3.5,0,0,2608.2,17838,second make signoff of the 
 eco_trial_1,strip,eco,29.0,0,3.4,0,0,,,scratch incremental ECO route on signoff_1's route.odb with parasitics read from SPEF and one DRT-1231 net stripped: clean in 27:29 against 25:29 for the full re-route; not adopted
 release_1_0,strip,release,29.9,0,3.5,0,0,2608.2,17838,signoff run --release: PE PASS; strip FAIL on lvs wells (tool row) alone; views from signoff_1
 eco_incremental_2,strip,eco,-174.9,-178.3,-4.3,0,0,,,incremental ECO route on strip_taps_1 (4928 nets re-routed incl. 2553 beside changed cells; 15872 of 16106 kept nets unchanged): router clean in 26:30 but net460 detoured 14.9 to 63.0 fF; stage stopped on FLW-0033; flow keeps full re-route
+strip_taps_1,strip,signoff,30.0,0,2.7,0,0,2608.2,,development build from an empty folder at 0a90f6e (one tap master; stream_gds.py; full ECO route): strip SIGNOFF PASS (30 passed; lvs wells passes); taps swapped to TAPCELL_ASAP7_75t_R on a copy: lvs wells FAIL 2336; own checks and flat timing not run

@@ -38,9 +38,29 @@ The floorplan places 5,556 taps in 4,380 rows, all TAPCELL_ASAP7_75t_L, the
 PE's master. The strip's database thus names the one tap master that also
 sits in every PE copy.
 
-The strip's sign-off lvs, which holds the well-tap item, has not run on
-this build yet: the ECO stage stopped twice (below), so no final database
-existed when this record was written.
+``signoff run -j 8 signoff/strip.toml`` on the rebuilt strip::
+
+    PASS  lvs          7 of 7 items passed, 306 s
+            note: nothing fails under the pending row strip:lvs:wells in signoff 1.6d: remove the row if its fault is mended
+
+The trial the other way round: ``flow/strip/trial_tap_master.tcl`` swapped
+all 5,556 taps of the same routed database to TAPCELL_ASAP7_75t_R, the
+strip's master of runs/signoff_1.rst, with no other change; the database was
+streamed with ``scripts/stream_gds.py`` as the flow does and checked with
+``signoff run -j 4 build/trials/strip_tap_r.toml --only lvs --out
+build/trials/tap_r_signoff`` (a copy of signoff/strip.toml naming the
+trial's database and GDS)::
+
+    trial: 5556 taps swapped from TAPCELL_ASAP7_75t_L to TAPCELL_ASAP7_75t_R
+    FAIL  lvs          6 of 7 items passed, 181 s
+            fail wells: 2336 n-wells reach no tap (fill every row): 657.828,96.966 um, 570.996,96.966 um, ... and 2331 more
+
+So the tap master alone decides the item: with the strip's own master other
+than the PE's, the 2,336 wells inside the PE copies count no tap; with one
+master at both levels, all pass. The cause lay in the design, and the
+pending row, which gave it as a fault of the command, is removed.
+``make check-wells`` gives 4,526 of 4,526 wells tapped on the strip and 292
+of 292 on the PE.
 
 Doubled shapes (design review I9)
 ---------------------------------
@@ -154,6 +174,29 @@ slower and 2.7 ps of setup and 0.8 ps of FF hold worse, so the full route
 stays the flow's default and the signed-off database below comes from it.
 
 
+Strip sign-off
+--------------
+
+``signoff run -j 8 signoff/strip.toml`` on the rebuilt strip (full ECO
+route, the stream above, signoff/pending empty)::
+
+    slack setup/func/SS 0.03004 ns (at least 0), east_rx0_valid to u_pe7/in1_valid
+    slack hold/func/FF 0.002735 ns (at least 0), mem_rx0_data[65] to u_west/u_rx0/entry1[65]$_DFFE_PP_/D
+    slack hold/func/TT 0.011855 ns; hold/func/SS 0.016538 ns
+    clocks slew/func/TT 42.011 ps (at most 60); port_skew/func/SS/clk 0.042123 ns (at most 0.0625)
+    ir drop/VDD 1.3994 % (at most 1.9); drop/VSS 1.442 %
+    PASS  lvs          7 of 7 items passed, 306 s
+    PASS  drc          3 of 3 items passed, 1285 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS strip: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Against the closing run (runs/signoff_1.rst): setup +30.0 ps (+29.9), hold
+at FF +2.7 ps (+3.5, now on a stream input into ``u_west/u_rx0``), at TT
++11.9 ps (+11.7), at SS +16.5 ps (+16.9); cell area 2,608.2 um2 and power
+158.2 mW as before. This is a development build, not a closing run: our
+own checks other than ``check-wells``, ``check-gds-hierarchy`` and
+``drc-markers``, and flat timing, were not run on it.
+
 Router markers (design review I7)
 ---------------------------------
 
@@ -198,6 +241,3 @@ Not run
 -------
 
 - A closing run (``make signoff`` from a fresh clone) at this flow.
-- The reverse of the tap trial (the taps swapped back to
-  TAPCELL_ASAP7_75t_R on a scratch copy of the routed strip,
-  ``flow/strip/trial_tap_master.tcl``), which needs the final database.

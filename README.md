@@ -24,11 +24,16 @@ built both levels from RTL to GDS in a clean clone at commit e4b30e1 with
 final netlists.
 
 The PE signs off: `signoff run signoff/pe.toml` gives SIGNOFF PASS on the
-routed PE. The strip is not signed off. Its whole sign-off run passes every
-check but one, the well-tap check (lvs/wells), which is a fault of the
-command (see Tools) and stays open in signoff/pending. Setup and hold pass at
-every corner in every mode at both levels, and so does flat timing through
-every PE copy. Our own checks pass.
+routed PE. In the closing run the strip's sign-off passed every check but
+the well-tap check (lvs/wells). That check failed on the design, not on the
+command: the strip's rows were tapped with another master than the PE's.
+With one tap master at both levels, a development build of the strip from
+an empty folder gives SIGNOFF PASS (runs/strip_taps_1.rst, at commit
+0a90f6e), and signoff/pending is empty. The design is not yet signed off
+from one closing run: a `make signoff` from a fresh clone at the present
+flow, with our own checks and flat timing, has not run. Setup and hold pass
+at every corner in every mode at both levels, and so does flat timing
+through every PE copy in the closing run.
 
 Known weaknesses, each written up in the run named:
 
@@ -80,7 +85,7 @@ finding or a failing test.
 | Cells, about 24,000 a PE | 26,064 placed in the final PE | runs/signoff_1.rst |
 | Cells, about 15,000 in the top | 17,838 placed in the final strip | runs/signoff_1.rst |
 | Power at the workload | PE 18.8 mW; strip 158.2 mW | runs/signoff_1.rst |
-| DRC, routing, LVS | pass at both levels, except the strip's lvs/wells (tool) | runs/signoff_1.rst |
+| DRC, routing, LVS | pass at both levels; the strip's lvs/wells failed in the closing run and passes with one tap master | runs/signoff_1.rst, runs/strip_taps_1.rst |
 | PE at 54% utilization, channels at most 12 um | PE die 75.0 x 129.5 um at 54.0% placed; strip die 705.9 x 142.6 um, gaps 11.8 um | runs/pe_floorplan.rst, runs/strip_route_3.rst |
 
 Figures through an SRAM rest on its typical-only view with a 10% derate,
@@ -105,18 +110,14 @@ OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform and its fakeram
 macros, Yosys, Verilator, Icarus Verilog, KLayout, Python 3 and, for
 `make model` only, the Debian package rumur.
 
-One item of the command does not serve the strip. Its well-tap check
-(lvs/wells) flattens the n-wells inside the PE copies, which it otherwise
-leaves alone, but counts none of the PE's taps, so it flags all 2,336 of
-them. That row stays open in signoff/pending with a reason that starts with
-'tool:', and our own `scripts/check_wells.py` (`make check-wells`) stands in
-for it on both levels' GDS. The flagged wells are exactly eight copies of the
-PE's 292, and the PE alone passes the same check. `make check-gds-hierarchy`
-(`scripts/check_gds_hierarchy.py`) shows that each PE copy in the strip's
-GDS is an instance of the PE's own cell, with the library cells as children
-at the positions, names and shapes of the PE's own GDS, so the stream step
-renames or drops nothing. The strip therefore stays not signed off until the
-command counts the taps inside a hardened block.
+The well-tap item (lvs/wells) once stood open at the strip as a fault of the
+command. Its cause lay in the design: the strip's rows were tapped with
+another master than the PE's, and the item counts a tap by a master that the
+level's own database places. Both levels now take one tap master
+(`flow/common/tap.tcl`), and the item passes (runs/strip_taps_1.rst). Our
+own `scripts/check_wells.py` (`make check-wells`) and
+`scripts/check_gds_hierarchy.py` (`make check-gds-hierarchy`) stay among the
+own checks of `make signoff`.
 
 ## Tests
 
