@@ -231,6 +231,21 @@ keep-out rule (the LEF58 rule behind 242 of the PE's markers). So by the
 sign-off deck none of the markers it could see is a violation, and the
 Lef58 end-of-line markers are of a rule that only the router holds.
 
+On the signed-off strip, ``make drc-markers`` reads ``final.odb`` back (the
+closing run's ``eco.odb`` gave 97)::
+
+    100 markers: Lef58EolKeepOut 63 (M2 to M5), Metal Spacing 14, Corner Spacing 12,
+                 Min Width 6, Lef58SpacingEndOfLine 5
+    by place: 45 channel, 26 beside an ECO cell, 16 at a PE edge, 13 clock, none at a PE pin
+    6 of 213 windows hold no M2 to M6 shape, and so no router marker
+    sign-off DRC: 207 windows, 198940 deck markers (any rule); 59 of 100 router markers lie in a window
+    deck markers within 0.2 um of those router markers: none for 34; for 25 only stock rules
+    (M4.S.5, M5.S.5, M1.S.2 and via auxiliary rules)
+
+82 of the 100 name one net only. The window extent is taken as the box
+common to a window's M2 to M6 shapes, which is wider than the window where
+long wires cross it, so "lie in a window" is an upper count.
+
 Not found: why the router's count in its own session is 0 and the check of
 the reloaded database is not. The markers were not traced to the router's
 patches or to the database's write and read.

@@ -53,7 +53,9 @@ def read_signoff(folder):
     except ImportError:
         fail("no klayout module in this Python (use $PYTHON_EXE)")
     windows = []
-    for path in sorted(glob.glob(os.path.join(folder, "window*.gds"))):
+    bare = []
+    paths = sorted(glob.glob(os.path.join(folder, "window*.gds")))
+    for path in paths:
         # A window holds every shape that touches it, whole, so its extent is
         # taken as the box common to its M2 to M6 shapes (ASAP7 layers 20 to 60),
         # which run across it in both directions.
@@ -70,10 +72,15 @@ def read_signoff(folder):
                 continue
             box = extent if box is None else box & extent
         if box is None or box.empty():
-            fail(f"{path}: no routing shapes to find the window's extent")
+            # no M2 to M6 shape, so no router marker can lie in it
+            bare.append(os.path.basename(path))
+            continue
         windows.append((box.left, box.bottom, box.right, box.top))
-    if not windows:
+    if not paths:
         fail(f"no window*.gds in {folder}")
+    if bare:
+        print(f"{len(bare)} of {len(paths)} windows hold no M2 to M6 shape, and so no router marker: "
+              f"{', '.join(bare[:5])}")
     deck = []
     path = os.path.join(folder, "violations.txt")
     try:

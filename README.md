@@ -51,9 +51,9 @@ Known weaknesses, each written up in the run named:
   two minutes slower and 2.7 ps of setup worse, so it is not the default
   (runs/strip_taps_1.rst).
 - `drt::check_drc` on a routed database read back from disk reports markers
-  where the router ended with none: 120 on the strip's route database, 109
-  of them between shapes of one net, none at a PE pin, and the same after
-  extraction. On the PE, none of those that lie in its sign-off DRC windows
+  where the router ended with none: 120 on the strip's route database and
+  100 on its final one, most between shapes of one net, none at a PE pin,
+  and the same count after extraction. On the PE, none of those that lie in its sign-off DRC windows
   has a judged deck marker near it, and most are of an end-of-line keep-out
   rule that the deck does not have. Why the router's own count differs is
   not found, and sign-off's DRC reads a fifth of the strip's windows
