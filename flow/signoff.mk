@@ -1,13 +1,16 @@
 # Sign-off of both levels from a clean checkout, and the release
 
-.PHONY: signoff signoff-pe signoff-strip signoff-own signoff-flat flat-timing release release-check
+.PHONY: signoff signoff-pe signoff-strip signoff-own signoff-flat own-checks flat-timing release release-check
 
 # Cores for each sign-off run
 SIGNOFF_FLAGS ?= -j 8
 
 SIGNOFF_PE_VIEWS = STRIP_PE_LEF=$(PE_BUILD)/pe_final.lef STRIP_PE_LIB=$(PE_BUILD)/pe_final_ss.lib
 
-signoff: signoff-pe signoff-strip signoff-own signoff-flat
+# Our own checks and flat timing read the same finished build, and run side by side (each of them
+# in order inside).
+signoff: signoff-pe signoff-strip
+	$(MAKE) -j2 own-checks flat-timing
 
 signoff-pe:
 	$(MAKE) pe-finish pe-final-views
@@ -20,9 +23,12 @@ signoff-strip: signoff-pe
 
 # Our own checks on the final netlists
 signoff-own: signoff-strip
-	$(MAKE) check-scan-pe check-mbist check-x-reset CHECK_PE_NETLIST=$(PE_BUILD)/final.v
-	$(MAKE) check-mbist CHECK_PE_NETLIST=$(PE_BUILD)/final.v CHECK_STRIP_NETLIST="--netlist $(STRIP_BUILD)/final.v"
-	$(MAKE) check-scan-strip check-cells-final check-wells check-gds-hierarchy check-ir-hierarchy drc-markers
+	$(MAKE) own-checks
+
+own-checks:
+	$(MAKE) -j1 check-scan-pe check-mbist check-x-reset CHECK_PE_NETLIST=$(PE_BUILD)/final.v
+	$(MAKE) -j1 check-mbist CHECK_PE_NETLIST=$(PE_BUILD)/final.v CHECK_STRIP_NETLIST="--netlist $(STRIP_BUILD)/final.v"
+	$(MAKE) -j1 check-scan-strip check-cells-final check-wells check-gds-hierarchy check-ir-hierarchy drc-markers
 
 # Flat timing through every PE copy, from the sign-off netlists and parasitics
 # Each run takes some 10 GB, so they go one at a time.
