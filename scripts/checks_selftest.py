@@ -41,6 +41,7 @@ CHAIN_MAP = [sys.executable, "scripts/chain_map.py"]
 SMALL_STRIP = ["--pe-chains", f"{CASES_DIR}/scan_shift_pe_small.map", "--pe-netlist", f"{CASES_DIR}/scan_shift_pe_small.v",
                "--chains", f"{CASES_DIR}/chain_map_strip_small.chains"]
 MARKERS = [sys.executable, "scripts/drc_markers_summary.py"]
+PORT_SLACK = [sys.executable, "scripts/port_slack_table.py"]
 HIERARCHY = [os.environ.get("PYTHON_EXE", sys.executable), "scripts/check_gds_hierarchy.py"]
 HIERARCHY_REFERENCE = ["{hierarchy_pe}", "{hierarchy_def}"]
 INLINE = [sys.executable, "flow/handoff/inline_sdc.py"]
@@ -126,6 +127,12 @@ CASES = [
      "check_wells: FAIL no tap cell TAPCELL_ASAP7_75t_* under top"),
     ("wells, empty file", WELLS + ["{wells_empty}", "top"], 1,
      "check_wells: FAIL unreadable"),
+    ("port slack, one port a group", PORT_SLACK + [f"{CASES_DIR}/port_slack_good"], 0,
+     "port_slack_table: PASS"),
+    ("port slack, slack not a number", PORT_SLACK + [f"{CASES_DIR}/port_slack_bad"], 1,
+     "port_slack_table: FAIL tests/cases/port_slack_bad/func/FF/sta.tsv:31: unparsed slack 'n/a'"),
+    ("port slack, no shift tables", PORT_SLACK + [f"{CASES_DIR}/port_slack_good", "--mode", "shift"], 1,
+     "port_slack_table: FAIL unreadable tests/cases/port_slack_good/shift/SS/sta.tsv"),
     ("drc markers, three markers", MARKERS + [f"{CASES_DIR}/drc_markers_good.tsv"], 0,
      "      1  Corner Spacing on M2"),
     ("drc markers, box not a number", MARKERS + [f"{CASES_DIR}/drc_markers_bad.tsv"], 1,
@@ -368,7 +375,8 @@ def main():
         if not {"scripts/count_cells.py", "scripts/check_wells.py", "scripts/liberty_early_arcs.py",
                 f"{CASES_DIR}/parallel_arcs.tcl", "scripts/check_gds_hierarchy.py",
                 "scripts/chain_map.py", "scripts/flat_summary.py", "scripts/ir_hierarchy.py",
-                "flow/handoff/inline_sdc.py", "flow/handoff/check_lef.py", "scripts/drc_markers_summary.py"} & set(command):
+                "flow/handoff/inline_sdc.py", "flow/handoff/check_lef.py", "scripts/drc_markers_summary.py",
+                "scripts/port_slack_table.py"} & set(command):
             command += ["--build", str(BUILD / f"case{index}")]
         try:
             result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT, timeout=600)

@@ -80,7 +80,7 @@ def read_signoff(folder):
         fail(f"no window*.gds in {folder}")
     if bare:
         print(f"{len(bare)} of {len(paths)} windows hold no M2 to M6 shape, and so no router marker: "
-              f"{', '.join(bare[:5])}")
+              f"{', '.join(bare[:5])}" + (f" and {len(bare) - 5} more" if len(bare) > 5 else ""))
     deck = []
     path = os.path.join(folder, "violations.txt")
     try:
