@@ -205,19 +205,19 @@ of the routed design. Each names the run or check that now covers it.
      - The strip's rows were tapped with TAPCELL_ASAP7_75t_R and the PE's with TAPCELL_ASAP7_75t_L. The sign-off's well-tap item counts a tap by a master that the level's own database places, so it counted none of the taps inside the PE copies and flagged 2,336 wells there, a row that had stood as a fault of the command.
      - serious
      - One tap master at both levels, chosen in ``flow/common/tap.tcl``: the strip takes the PE's TAPCELL_ASAP7_75t_L. A tap ties the wells the same way at either threshold voltage.
-     - runs/strip_taps_1.rst (sign-off lvs of the rebuilt strip); sign-off ``lvs``
+     - runs/strip_taps_1.rst (sign-off lvs of the rebuilt strip, and the trial with the other master); runs/signoff_2.rst (closing run 2, lvs 7 of 7 at the strip); sign-off ``lvs``
    * - I7
      - ``drt::check_drc`` on the routed strip read back from disk reports markers where the router ended with none, and they had not been looked into.
      - moderate
-     - None to the layout yet. ``make drc-markers`` lists them by rule, layer and place and looks them up in the sign-off's DRC windows. On the strip's route database, 120 markers, 109 of them between shapes of one net and none at a PE pin; extraction changes none of them. On the PE, none of the 201 markers in the sign-off's DRC windows has a judged deck marker near it, and 242 of 359 are of the LEF58 end-of-line keep-out rule, which the deck does not have. Why the router's own count differs is not found.
-     - runs/strip_taps_1.rst (marker tables); ``make drc-markers`` in ``make signoff``
+     - None to the layout yet. ``make drc-markers`` lists them by rule, layer and place and looks them up in the sign-off's DRC windows. On the strip's route database, 120 markers, 109 of them between shapes of one net and none at a PE pin; extraction changes none of them. On the PE, none of the 201 markers in the sign-off's DRC windows has a judged deck marker near it, and 242 of 359 are of the LEF58 end-of-line keep-out rule, which the deck does not have. Reading the database back does not make them: routed in one session by ``flow/pe/trial_route_markers.tcl``, the PE's global-route database ended with the router's own count at 0, and ``drt::check_drc`` in that same session, before the database was written, gave 358 markers, a report byte for byte equal to the one read back from the written database. So they lie between the router's own final count and its full check, and the layout is unchanged.
+     - runs/strip_taps_1.rst (marker tables); runs/signoff_2.rst (same-session trial, closing run's markers); ``make drc-markers`` in ``make signoff``
    * - I8
      - The ECO extracted parasitics in its own routing session, which rewrites every routed wire, and then routed every net again.
      - minor
      - The parasitics are extracted in a stage of their own (``flow/strip/extract.tcl``) and read from SPEF, and ``STRIP_ECO_ROUTE`` selects an incremental or a full detailed route. Wires are destroyed after the incremental global route: destroyed ahead of it, the nets beside new cells were routed globally again and one came out at four times its capacitance (setup -174.9 ps). In that order the incremental route ends clean, keeps 16,023 of 16,106 untouched nets exactly and gives setup +28.4 ps and FF hold +2.1 ps, against +31.1 and +2.9 ps for the full route, which is two minutes faster and stays the default.
-     - runs/strip_taps_1.rst (ECO route); runs/signoff_1.rst (first trial)
+     - runs/strip_taps_1.rst (ECO route); runs/signoff_1.rst (first trial); runs/signoff_2.rst (the ECO of closing run 2: full route, 21,055 nets, setup +31.1 ps and FF hold +2.9 ps in the flow's own analysis)
    * - I9
      - The strip's GDS held the shapes of 98 cells twice or merged: the stream read each GDS file into the layout with KLayout's default rule, which adds a cell's shapes to a cell of the same name, and the PE's GDS carries the library cells that it places and vias of the same names as the strip's.
      - minor
      - ``scripts/stream_gds.py`` streams the strip: it reads each file with the rule that overwrites, after checking that every cell it shares with the layout has the same shapes. Four vias that the strip and the PE each generate under one name with other shapes, which the old stream had merged into both, are kept apart (the strip's renamed). ``scripts/check_gds_hierarchy.py`` now fails on a cell with doubled shapes (self-test case) and passes on the rebuilt strip with none.
-     - runs/strip_taps_1.rst (``make check-gds-hierarchy``)
+     - runs/strip_taps_1.rst and runs/signoff_2.rst (``make check-gds-hierarchy``, in ``make signoff``)

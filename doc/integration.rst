@@ -12,13 +12,11 @@ is specified in doc/interface.rst and the budgets are derived in
 doc/timing.rst. These notes add what the chip needs to place, clock, reset,
 constrain and test the strip.
 
-The figures below come from the closing run (runs/signoff_1.rst), which
-built the whole design and ran the whole sign-off at both levels. The PE
-gives SIGNOFF PASS. The strip gives SIGNOFF OPEN, with every check passed but
-the well-tap check, which is a fault of the command (see Open items). Every
-timing, clock, power, IR, routing and DRC check of the strip passes in every
-mode and corner, but until the strip gives SIGNOFF PASS it is not signed
-off.
+The figures below come from closing run 2 (runs/signoff_2.rst), which
+built the whole design from a clean clone and ran the whole sign-off at both
+levels, and from the release 1.1 views made from it (runs/release_1_1.rst).
+The PE and the strip both give SIGNOFF PASS, and the release bars pass at
+both levels. "The closing run" below means closing run 2.
 
 Placement
 ---------
@@ -32,8 +30,8 @@ PEs stand at x = 12.528 + 86.832 k um (k = 0 to 7), y = 0.576 um, each
 
 Every signal pin sits on the die edge, on M4 or M6 at the west and east ends
 and on M5 or M7 at the north and south edges. The positions are those of the
-closing run's placed database (build/strip/final.def) and have not moved
-since run 4. flow/strip/pins.tcl gives each group its region (the north edge
+closing run's placed database (build/strip/final.def), and the strip's
+abstract (LEF) is the same file as in release 1.0. flow/strip/pins.tcl gives each group its region (the north edge
 west of PE0's east side for ``mem_*`` and ``ahb_*``, the gap for each south
 link, and the whole east or west end), so the order within a group can move
 from run to run while the group stays in its region.
@@ -140,9 +138,9 @@ and the limit on it.
 =======  ===========  =========  =========  =========  =========================  ============
 Pin      Period (ps)  SS (ps)    TT (ps)    FF (ps)    Port registers, SS/TT/FF   Limit (ps)
 =======  ===========  =========  =========  =========  =========================  ============
-clk      1,250        500.0      380.6      312.2      42.2 / 39.1 / 38.3         62.5
-hclk     2,500        109.0      78.3       62.1       6.9 / 7.1 / 7.6            125
-tck      20,000       144.1      104.0      82.7       2.6 / 2.4 / 2.3            1,000
+clk      1,250        499.9      380.5      312.1      42.1 / 39.0 / 38.3         62.5
+hclk     2,500        109.3      78.5       62.3       6.8 / 7.1 / 7.6            125
+tck      20,000       143.2      103.2      82.0       2.7 / 2.5 / 2.4            1,000
 =======  ===========  =========  =========  =========  =========================  ============
 
 The chip balances ``clk`` so that the mean arrival in each strip lines up
@@ -159,12 +157,14 @@ In scan shift the tester pulses ``clk``, ``hclk`` and ``tck`` in phase at
 assumption. The chip must deliver the three clocks to the strip's pins in
 phase, because a phase error at the pins comes out of the slack of these
 steps. In the closing run the smallest shift-mode slack between registers
-of two clocks is 4.3 ns (setup at SS, ``clk`` into ``hclk`` through a lockup
-latch), and from ``scan_en``, which is timed against ``clk``, into the
-``hclk`` and ``tck`` registers it is 248 ps (hold at FF, into the TAP's reset
-synchronizer). The second one sets what the chip may allow. Both come from
-an sta session of our own on the closing run's sign-off netlist, parasitics
-and constraints.
+of two clocks is 4.30 ns (setup at SS, ``clk`` into ``hclk`` through the
+lockup latch ``scan_lockup_33``), and from ``scan_en``, which is timed
+against ``clk``, into the ``hclk`` and ``tck`` registers it is 276.7 and
+249.1 ps (hold at FF; the second into the TAP's reset synchronizer). The
+second one sets what the chip may allow. Both come from
+``scripts/shift_crossings.tcl``, an sta session of our own on the closing
+run's sign-off netlists, parasitics and shift constraints, with every PE copy
+on its own netlist as in flat timing.
 
 ``tdo`` leaves the strip from a rising-edge flop with the whole half period
 for the outside. The chip's TDO pin must retime it on the falling edge of
@@ -278,24 +278,25 @@ Port budgets
 The budgets are those of doc/timing.rst, section Strip port budgets, each an
 input or output delay against the mean clock arrival. The figures are the
 worst slack of each group in func mode, setup at SS and hold at FF, from the
-timing tables of the whole sign-off run of the closing run. An sta session of
-our own on the same netlist, parasitics and constraints, which asked for the
-worst path from and to each group, gives the same figures.
+timing tables of the whole sign-off run of the closing run, as
+``scripts/port_slack_table.py build/signoff/strip/timing`` reads them. Those
+tables give each endpoint's worst path, so an input group's figure is the
+worst endpoint whose worst path starts at the group.
 
 ==============================  =====  ===========  ==========  ==========  ==========  ==========
 Ports                           Clock  Budget (ps)  Setup in    Setup out   Hold in     Hold out
 ==============================  =====  ===========  ==========  ==========  ==========  ==========
-``mem_*``                       clk    450          +218.8      +424.5      +4.6        +79.6
-``south_*``                     clk    500          +92.8       +335.1      +3.5        +12.5
-``east_*``                      clk    625          +29.9       +419.0      +37.4       +12.1
-``ahb_*``                       hclk   1,000        +1,161.5    +1,229.3    +9.8        +57.3
-``tms``, ``tdi``, ``tdo``       tck    10,000       +9,618.3    +9,699.1    +31.8       +98.1
-``scan_*``, ``test_mode``       clk    625          +285.4      +319.9      +16.6       +71.0
+``mem_*``                       clk    450          +214.6      +421.2      +2.7        +79.9
+``south_*``                     clk    500          +95.4       +330.2      +3.0        +12.8
+``east_*``                      clk    625          +30.0       +418.9      +37.4       +12.2
+``ahb_*``                       hclk   1,000        +1,163.2    +1,228.1    +10.5       +58.6
+``tms``, ``tdi``, ``tdo``       tck    10,000       +9,617.2    +9,699.6    +25.6       +97.9
+``scan_*``, ``test_mode``       clk    625          +285.6      +322.4      +13.6       +70.9
 ==============================  =====  ===========  ==========  ==========  ==========  ==========
 
 In shift every port has half the 10 ns period (5,000 ps). The smallest hold
-slacks are on ``south_tx1_credit`` into ``u_gap2`` and on
-``mem_rx0_data[65]`` into ``u_west/u_rx0``. The clock at the far end of such
+slacks are on ``mem_rx0_data[65]`` into ``u_west/u_rx0`` and on
+``south_tx1_credit`` into ``u_gap2``. The clock at the far end of such
 a port may lead the strip's mean arrival by no more than the hold slack plus
 the far end's own clock-to-output and wire delay.
 
@@ -349,8 +350,8 @@ different links, so a real link has at least this):
 =====  ==============================================  ===============================
 Link   Wire and late sender clock, setup at SS         Late receiver clock, hold at FF
 =====  ==============================================  ===============================
-South  218 ps (500 + 500 + 335.1 + 92.8 - 1,210)       24 ps plus the wire
-East   489 ps (625 + 625 + 419.0 + 29.9 - 1,210)       58 ps plus the wire
+South  216 ps (500 + 500 + 330.2 + 95.4 - 1,210)       24 ps plus the wire
+East   489 ps (625 + 625 + 418.9 + 30.0 - 1,210)       58 ps plus the wire
 =====  ==============================================  ===============================
 
 Scan
@@ -436,17 +437,17 @@ at the workload's power.
 ==========================================  ======================  ======================================
 Figure                                      Value                   Run
 ==========================================  ======================  ======================================
-Strip power, workload                       158.2 mW                whole sign-off run of the closing run
-Eight PEs, within it                        150.2 mW (18.77 each)   PE sign-off of the closing run
-Top level, within it                        8.0 mW (3.5 clock)      whole sign-off run of the closing run
-IR drop, top, bumps to PE pins              1.40% VDD (9.80 mV),    whole sign-off run of the closing run
-                                            1.44% VSS (10.08 mV)
-IR drop, PE                                 0.42% VDD (2.95 mV),    PE sign-off of the closing run
+Strip power, workload                       158.2 mW                strip sign-off, runs/signoff_2.rst
+Eight PEs, within it                        150.2 mW (18.77 each)   PE sign-off, runs/signoff_2.rst
+Top level, within it                        8.0 mW (3.5 clock)      strip sign-off, runs/signoff_2.rst
+IR drop, top, bumps to PE pins              1.40% VDD (9.80 mV),    strip sign-off, runs/signoff_2.rst
+                                            1.44% VSS (10.09 mV)
+IR drop, PE                                 0.42% VDD (2.95 mV),    PE sign-off, runs/signoff_2.rst
                                             0.39% VSS (2.76 mV)
 ==========================================  ======================  ======================================
 
-Net by net, the two drops add to 1.82% on VDD and 1.83% on VSS against 2.4%.
-Scaled to 1.25 times the workload's power they reach 2.28% and 2.29%, which
+Net by net, the two drops add to 1.82% on VDD and 1.84% on VSS against 2.4%.
+Scaled to 1.25 times the workload's power they reach 2.28% and 2.30%, which
 leaves 0.7% of the 3% for the chip above the bumps. These sums come from our
 own ``scripts/ir_hierarchy.py`` on the closing run's two sign-off reports. It
 adds the worst drop of each level wherever it lies, so the sums err on the
@@ -456,17 +457,20 @@ views, so these figures are estimates.
 Open items
 ----------
 
-- The sign-off command's well-tap check (lvs/wells) counts none of the taps
-  inside the PE copies, which is a fault of the command, and it stays open in
-  signoff/pending. Our own ``scripts/check_wells.py`` stands in and finds all
-  4,526 n-wells of the closing run's strip GDS tapped.
-- Hold at FF has only 3.5 ps to spare at the strip, in every mode, on
-  ``south_tx1_credit`` into ``u_gap2`` (see Port budgets). At TT and SS the
-  worst hold is 11.7 and 16.9 ps.
+- No sign-off item is open: signoff/pending is empty, and the release bars
+  pass at both levels (runs/release_1_1.rst).
+- Hold at FF has only 2.7 ps to spare at the strip, in every mode, on
+  ``mem_rx0_data[65]`` into ``u_west/u_rx0`` (see Port budgets); flat timing
+  reads the same path at 2.4 ps. At TT and SS the strip's worst hold is 11.9
+  and 16.5 ps.
 - Hold inside the PE has 0.3 ps at FF in the PE's own sign-off. Flat timing
   through every PE copy passes in all four modes, with 3.0 ps of hold at FF
   inside ``u_pe0`` (an MBIST collar address into its scratchpad macro) and
-  9.4 ps across a PE boundary.
+  9.1 ps across a PE boundary.
+- Sign-off's DRC reads a fifth of the strip's windows. The router's own full
+  check finds 100 markers on the final database, none at a PE pin, and none
+  of those inside the judged windows has a deck marker near it that sign-off
+  fails on (runs/signoff_2.rst).
 - An output queue's ``count_two`` inverted in the load of its second entry is
   a mutant that no test can show. The closing run's mutant check set it aside
   by rule and passes.

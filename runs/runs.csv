@@ -27,8 +27,8 @@ pe_signoff_1,pe,signoff,11.2,0,0.3,0,0,3679.0,26064,run 2 routed database throug
 strip_route_3,strip,final,6.3,0,-18.3,0,0,,,routed PE views (pe_final); 4 router iterations (3311 471 160 0) in 19 min on 6 threads; FF hold TNS -2222.9 ps on the memory stream inputs and north channel
 pe_rebuild_1,pe,final,7.3,0,0.3,0,0,3722.9,26064,clean clone of b3f849f to GDS and views on 4 threads in 1 h 47 min; every result equal to pe_signoff_1's
 strip_route_4,strip,grt,4.0,0,-11.4,0,,,,M9 bands under the bumps; constraints read again on global-route parasitics; slew margin 20%
-strip_route_4,strip,eco,5.6,0,-6.2,0,0,,,ECO on the routed database: 3 clock buffers, 1108 hold and 30 slew buffers at a 10 ps margin; full detailed route in 5 passes (3725 523 247 3 0); 33 min on 4 threads
-strip_route_4,strip,signoff,2.1,0,-6.2,0,0,2677.8,,SIGNOFF OPEN, 27 checks pass; hold -6.2 ps at FF on 3 endpoints; IR 1.40% VDD and 1.42% VSS; clock slew 43.9 ps at TT; lvs wells open (tool)
+strip_route_4,strip,eco,5.6,0,-6.2,0,0,,,ECO on the routed database: 3 clock buffers; 1108 hold and 30 slew buffers at a 10 ps margin; full detailed route in 5 passes (3725 523 247 3 0); 33 min on 4 threads
+strip_route_4,strip,signoff,2.1,0,-6.2,0,0,2677.8,,SIGNOFF OPEN; 27 checks pass; hold -6.2 ps at FF on 3 endpoints; IR 1.40% VDD and 1.42% VSS; clock slew 43.9 ps at TT; lvs wells open (tool)
 strip_flat_2,strip,flat,44.0,0,-41.7,,,,,func mode through every PE copy on strip_route_4; between registers hold -16.3 ps at SS and -6.2 ps at FF
 strip_cts_lead,strip,cts,73.8,0,5.9,,,,,scratch clock trees on run 4's stitched database with the fixed balance: PE lead 45/20/10/0 ps gave 6413/2946/1467/648 hold buffers and setup +11.0/+46.4/+60.2/+73.8 ps; lead 0 taken (runs/strip_route_5.rst)
 strip_route_5a,strip,eco,,,,,,,,scratch twin of strip_route_5 on the old PE views; ECO with only the touched nets stripped: first router pass 409411 violations then 110 checkConnectivity breaks on untouched nets; full re-route kept
@@ -42,3 +42,7 @@ eco_trial_1,strip,eco,29.0,0,3.4,0,0,,,scratch incremental ECO route on signoff_
 release_1_0,strip,release,29.9,0,3.5,0,0,2608.2,17838,signoff run --release: PE PASS; strip FAIL on lvs wells (tool row) alone; views from signoff_1
 eco_incremental_2,strip,eco,-174.9,-178.3,-4.3,0,0,,,incremental ECO route on strip_taps_1 (4928 nets re-routed incl. 2553 beside changed cells; 15872 of 16106 kept nets unchanged): router clean in 26:30 but net460 detoured 14.9 to 63.0 fF; stage stopped on FLW-0033; flow keeps full re-route
 strip_taps_1,strip,signoff,30.0,0,2.7,0,0,2608.2,,development build from an empty folder at 0a90f6e (one tap master; stream_gds.py; full ECO route): strip SIGNOFF PASS (30 passed; lvs wells passes); taps swapped to TAPCELL_ASAP7_75t_R on a copy: lvs wells FAIL 2336; own checks and flat timing not run
+signoff_2,pe,signoff,11.2,0,0.3,0,0,3679.0,26064,closing run 2: make signoff from a fresh clone at 60616a7 with an empty build; PE SIGNOFF PASS (29 passed) with the figures of signoff_1
+signoff_2,strip,signoff,30.0,0,2.7,0,0,2608.2,17838,closing run 2: strip SIGNOFF PASS (30 passed; record 19 of 19); own checks and flat timing pass (flat FF hold +2.4 ps on mem_rx0_data[65]); 3 h 30 min in all
+signoff_2,strip,flat,30.5,0,2.4,,,,,every mode through every PE copy; FF hold +2.4 ps on the port path mem_rx0_data[65] (sign-off +2.7 ps); PE-internal +3.0 ps at FF; PE boundary +9.1 ps at FF and +19.5 ps at SS; flat_summary PASS
+release_1_1,strip,release,30.0,0,2.7,0,0,2608.2,17838,signoff run --release on signoff_2's databases: PE PASS and strip PASS; views from signoff_2

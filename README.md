@@ -10,7 +10,7 @@ two memory stream ports, an AHB-Lite slave that loads the pools, an IEEE
 1149.1 TAP and the MBIST controller for the 32 SRAM macros. Every flop is
 scanned.
 
-![Routed strip, closing run](runs/strip_route.png)
+![Routed strip, closing run 2](runs/strip_route.png)
 
 The design is specified in doc/plan.rst and doc/interface.rst, and the
 review findings with their tests are in doc/design_review.rst. Budgets and
@@ -18,28 +18,21 @@ constraints are derived in doc/timing.rst.
 
 ## Status
 
-The figures below come from the closing run (runs/signoff_1.rst), which
-built both levels from RTL to GDS in a clean clone at commit e4b30e1 with
-`make signoff`, signed both off and ran our own checks and flat timing on the
-final netlists.
-
-The PE signs off: `signoff run signoff/pe.toml` gives SIGNOFF PASS on the
-routed PE. In the closing run the strip's sign-off passed every check but
-the well-tap check (lvs/wells). That check failed on the design, not on the
-command: the strip's rows were tapped with another master than the PE's.
-With one tap master at both levels, a development build of the strip from
-an empty folder gives SIGNOFF PASS (runs/strip_taps_1.rst, at commit
-0a90f6e), and signoff/pending is empty. The design is not yet signed off
-from one closing run: a `make signoff` from a fresh clone at the present
-flow, with our own checks and flat timing, has not run. Setup and hold pass
-at every corner in every mode at both levels, and so does flat timing
-through every PE copy in the closing run.
+The design is signed off. The figures below come from closing run 2
+(runs/signoff_2.rst), which built both levels from RTL to GDS in a fresh
+clone at commit 60616a7 with an empty build folder, with `make signoff`.
+In that run `signoff run signoff/pe.toml` and `signoff run
+signoff/strip.toml` both gave SIGNOFF PASS, with signoff/pending empty, and
+our own checks and flat timing through every PE copy passed in every mode.
+The release bars (`signoff run --release`) pass at both levels on the same
+databases (runs/release_1_1.rst).
 
 Known weaknesses, each written up in the run named:
 
 - Hold margins at FF are small: +0.3 ps inside the PE in its own sign-off
-  (+3.0 ps in flat timing) and +3.5 ps at the strip, on the south link's
-  credit input into `u_gap2` (runs/signoff_1.rst).
+  (+3.0 ps in flat timing) and +2.7 ps at the strip, on the memory stream
+  input `mem_rx0_data[65]` into `u_west/u_rx0`, which flat timing reads at
+  +2.4 ps (runs/signoff_2.rst).
 - Detailed routing moves the clock trunk's taps apart after the clock tree
   stage has balanced them. The west branches run beside the stream and AHB
   buses at about twice the wire capacitance of the eastern ones, and on a
@@ -50,14 +43,15 @@ Known weaknesses, each written up in the run named:
   incremental`) ends clean keeping 16,023 of 16,106 untouched nets, but it is
   two minutes slower and 2.7 ps of setup worse, so it is not the default
   (runs/strip_taps_1.rst).
-- `drt::check_drc` on a routed database read back from disk reports markers
-  where the router ended with none: 120 on the strip's route database and
-  100 on its final one, most between shapes of one net, none at a PE pin,
-  and the same count after extraction. On the PE, none of those that lie in its sign-off DRC windows
-  has a judged deck marker near it, and most are of an end-of-line keep-out
-  rule that the deck does not have. Why the router's own count differs is
-  not found, and sign-off's DRC reads a fifth of the strip's windows
-  (runs/strip_taps_1.rst, `make drc-markers`).
+- `drt::check_drc` reports markers on routed databases where the router
+  ended with none: 120 on the strip's route database and 100 on its final
+  one, most between shapes of one net, none at a PE pin. They are there in
+  the router's own session too: routed and checked in one session, the PE
+  gave 358 markers against the router's count of 0, the same report as after
+  reading the database back. None of those inside the sign-off DRC windows
+  has a deck marker near it that sign-off fails on, and most are of an
+  end-of-line keep-out rule that the deck does not have. Sign-off's DRC reads a fifth of the
+  strip's windows (runs/signoff_2.rst, `make drc-markers`).
 - One mutant of the strip survives: an output queue's count_two inverted in
   the load of its second entry. The issue rule never lets an output queue be
   full with an entry arriving, and with one entry the extra load only writes
@@ -70,22 +64,22 @@ finding or a failing test.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Setup at SS, 1.25 ns, OCV and uncertainty, every mode | PE +11.2 ps; strip +29.9 ps | runs/signoff_1.rst |
-| Hold at SS, TT and FF, every mode | PE +0.3 ps at FF, +5.6 ps at TT, +8.9 ps at SS; strip +3.5 ps at FF, +11.7 ps at TT, +16.9 ps at SS | runs/signoff_1.rst |
-| Flat timing through every PE copy, every mode | setup +30.3 ps at SS; hold +16.1 ps at SS, +3.0 ps at FF | runs/signoff_1.rst |
-| Clock-pin slew at most 60 ps at TT | PE 46.4 ps; strip 42.0 ps | runs/signoff_1.rst |
-| Port registers within 62.5 ps of the clock mean | PE 24.0 ps; strip 42.2 ps at SS | runs/signoff_1.rst |
-| SLVT at most 28% of cells | PE 18.9% of 26,064 final cells; strip 0% | runs/signoff_1.rst, scripts/count_cells.py |
-| Static IR drop, 0.5% PE and 1.9% top at peak workload | PE 0.42% VDD, 0.39% VSS; strip 1.40% VDD, 1.44% VSS | runs/signoff_1.rst |
-| Static IR drop at the hierarchy, 3% at 1.25 times peak power | 2.28% VDD, 2.29% VSS (PE and strip drops summed, then scaled) | runs/signoff_1.rst, scripts/ir_hierarchy.py |
-| Eight chains a PE within 2% of their mean | 466 to 467 flops; shift simulation passes on the final netlist | runs/signoff_1.rst |
-| Four strip chains within 2% of their mean | 8,441 to 8,460 flops, 0.12% from the mean; shift simulation passes on the final netlists | runs/signoff_1.rst, scripts/scan_shift_sim.py |
-| MBIST, 32 macros in under 10,000 core cycles | 2,770 cycles on RTL; 2,784 on the final netlists of both levels | runs/signoff_1.rst, scripts/mbist_netlist_sim.py |
-| Issue rate 1.0 in every PE in the workload | 1.0 on RTL (bench); the workload test passes on the final netlists of both levels (gatesim) | runs/signoff_1.rst |
-| Cells, about 24,000 a PE | 26,064 placed in the final PE | runs/signoff_1.rst |
-| Cells, about 15,000 in the top | 17,838 placed in the final strip | runs/signoff_1.rst |
-| Power at the workload | PE 18.8 mW; strip 158.2 mW | runs/signoff_1.rst |
-| DRC, routing, LVS | pass at both levels; the strip's lvs/wells failed in the closing run and passes with one tap master | runs/signoff_1.rst, runs/strip_taps_1.rst |
+| Setup at SS, 1.25 ns, OCV and uncertainty, every mode | PE +11.2 ps; strip +30.0 ps | runs/signoff_2.rst |
+| Hold at SS, TT and FF, every mode | PE +0.3 ps at FF, +5.6 ps at TT, +8.9 ps at SS; strip +2.7 ps at FF, +11.9 ps at TT, +16.5 ps at SS | runs/signoff_2.rst |
+| Flat timing through every PE copy, every mode | setup +30.5 ps at SS; hold +16.1 ps at SS, +2.4 ps at FF | runs/signoff_2.rst |
+| Clock-pin slew at most 60 ps at TT | PE 46.4 ps; strip 42.0 ps | runs/signoff_2.rst |
+| Port registers within 62.5 ps of the clock mean | PE 24.0 ps; strip 42.1 ps at SS | runs/signoff_2.rst |
+| SLVT at most 28% of cells | PE 18.9% of 26,064 final cells; strip 0% | runs/signoff_2.rst, scripts/count_cells.py |
+| Static IR drop, 0.5% PE and 1.9% top at peak workload | PE 0.42% VDD, 0.39% VSS; strip 1.40% VDD, 1.44% VSS | runs/signoff_2.rst |
+| Static IR drop at the hierarchy, 3% at 1.25 times peak power | 2.28% VDD, 2.30% VSS (PE and strip drops summed, then scaled) | runs/signoff_2.rst, scripts/ir_hierarchy.py |
+| Eight chains a PE within 2% of their mean | 466 to 467 flops; shift simulation passes on the final netlist | runs/signoff_2.rst |
+| Four strip chains within 2% of their mean | 8,441 to 8,460 flops, 0.12% from the mean; shift simulation passes on the final netlists | runs/signoff_2.rst, scripts/scan_shift_sim.py |
+| MBIST, 32 macros in under 10,000 core cycles | 2,770 cycles on RTL; 2,784 on the final netlists of both levels | runs/signoff_2.rst, scripts/mbist_netlist_sim.py |
+| Issue rate 1.0 in every PE in the workload | 1.0 on RTL (bench); the workload test passes on the final netlists of both levels (gatesim) | runs/signoff_2.rst |
+| Cells, about 24,000 a PE | 26,064 placed in the final PE | runs/signoff_2.rst |
+| Cells, about 15,000 in the top | 17,838 placed in the final strip | runs/signoff_2.rst |
+| Power at the workload | PE 18.8 mW; strip 158.2 mW | runs/signoff_2.rst |
+| DRC, routing, LVS | pass at both levels, the well-tap item included | runs/signoff_2.rst |
 | PE at 54% utilization, channels at most 12 um | PE die 75.0 x 129.5 um at 54.0% placed; strip die 705.9 x 142.6 um, gaps 11.8 um | runs/pe_floorplan.rst, runs/strip_route_3.rst |
 
 Figures through an SRAM rest on its typical-only view with a 10% derate,
@@ -94,13 +88,15 @@ so they are estimates.
 The integration notes for the chip (placement, clocks, resets, constraints,
 links between strips, scan, MBIST and power) are in doc/integration.rst.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is tagged `v1.0` and recorded in runs/release_1_0.rst. Its views
-come from the closing run's databases (`make views HANDOFF_RUN=signoff_1`).
-The release bars (`signoff run --release`) pass at the PE and fail at the
-strip on the well-tap row alone, so the release goes out with that row in
-signoff/pending and the design is not signed off.
+Release 1.1 is tagged `v1.1` and recorded in runs/release_1_1.rst. Its
+views come from closing run 2 (`make views HANDOFF_RUN=signoff_2`), and the
+release bars (`signoff run --release`) pass at both levels: both the PE and
+the strip are signed off.
+
+Release 1.0 (tag `v1.0`, runs/release_1_0.rst) went out with the strip's
+well-tap item open, which a tap master other than the PE's caused.
 
 ## Tools
 
@@ -160,7 +156,7 @@ It ends with a line `N passed, N failed`.
 | `make pe-finish pe-final-views` | the routed PE, its GDS and hand-off views |
 | `make strip-eco` | the routed strip after the ECO stage (clock-pin slew, slew and hold on extracted parasitics) |
 | `make strip-gds` | the routed strip and its GDS |
-| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at each level, our own checks on the final netlists and flat timing |
+| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at each level, and then our own checks on the final netlists (`make own-checks`) and flat timing side by side |
 | `make views` | the hand-off views of both levels in build/handoff/ (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC for each mode, chain maps), with a manifest; `HANDOFF_RUN` names the run |
 | `make release` | `make signoff`, then the views and the release bars (`signoff run --release`) of both levels; it fails while signoff/pending holds a row |
 | `make flat-timing` | flat timing through every PE copy in every mode, from the sign-off netlists and parasitics, into build/flat/ |
