@@ -221,3 +221,45 @@ of the routed design. Each names the run or check that now covers it.
      - minor
      - ``scripts/stream_gds.py`` streams the strip: it reads each file with the rule that overwrites, after checking that every cell it shares with the layout has the same shapes. Four vias that the strip and the PE each generate under one name with other shapes, which the old stream had merged into both, are kept apart (the strip's renamed). ``scripts/check_gds_hierarchy.py`` now fails on a cell with doubled shapes (self-test case) and passes on the rebuilt strip with none.
      - runs/strip_taps_1.rst and runs/signoff_2.rst (``make check-gds-hierarchy``, in ``make signoff``)
+
+ECO 1 review
+------------
+
+The change request for ECO 1 (MBIST status over AHB, status cleared when a
+request is taken, IDCODE version 2) was reviewed against the requirements,
+the released RTL, flow and sign-off configuration before the ECO was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - Release 1.1 clears done and the fail flags only when the controller enters RUN, about 22 core cycles after the TAP's Update-DR, and a refused request never clears done. After a passing test and no core reset, a second test on a failing macro reads busy 0, done 1 and no fail flag in that window, over AHB and over the TAP at the fastest Capture-DR.
+     - serious
+     - Done, refused and the fail flags clear when the controller takes the arm bit (idle to claim), with no new flop. doc/interface.rst gives the core cycle from which the status belongs to the new request.
+     - Bench of the patched copy: two tests back to back without a core reset, the second with a planted fault, read over AHB and the TAP right after the second Update-DR
+   * - E2
+     - The frozen placement item leaves filler, tap and decap cells out, and an exception that matches no change fails the item, so listing the removed fillers as exceptions fails it.
+     - serious
+     - ``signoff/strip_eco1.toml`` lists under ``except`` only the logic cells that the ECO removes or replaces, as the frozen check prints them.
+     - Sign-off ``frozen`` of strip_eco1 in the closing run
+   * - E3
+     - With the strip's design file, the rtl, gatesim, mutants and coverage checks of the ECO would read the release 1.1 sources, and the new IDCODE and the bridge's new answers would fail rtl and gatesim.
+     - serious
+     - The ECO has a design file of its own, written by ``make eco1-src`` into the patched copy, naming the patched RTL, bench and model.
+     - Sign-off ``rtl``, ``gatesim`` and ``mutants`` of strip_eco1 in the closing run
+   * - E4
+     - The record check can't run for a configuration with no row in runs/signoff.csv, and fails.
+     - minor
+     - strip_eco1 is recorded with ``--record`` on the first passing ECO build, and its rows are committed before the closing run.
+     - Sign-off ``record`` of strip_eco1 in the closing run
+   * - E5
+     - The strip's regions tile the core, so a new cell that joins no group has no legal site, and a kept wire on a pin beside a new cell stopped the router before (DRT-1231).
+     - minor
+     - The ECO places new cells through the strip's legalization step, which joins each to a region and locks every start cell, and destroys the wires of the nets beside new cells, found by query.
+     - ECO stage log (legal placement, no router violations) in the closing run
