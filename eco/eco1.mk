@@ -105,14 +105,19 @@ $(ECO1_BUILD)/final.gds: $(ECO1_BUILD)/final.def $(ECO1_BUILD)/klayout.lyt $(STR
 		|| { tail -20 $(ECO1_BUILD)/logs/gds.log; exit 1; }
 
 # Sign-off of the ECO'd strip, with our own checks and flat timing on it. The
-# released strip is built first, since the ECO starts from its database.
-.PHONY: signoff-strip-eco1 eco1-own-checks eco1-flat-timing eco1-views release-check-eco1
+# ECO starts from the released strip's final database, so once that is built
+# the two sign-off runs can go side by side (make -j2 signoff).
+.PHONY: signoff-strip-build signoff-strip-eco1 eco1-own-checks eco1-flat-timing eco1-views release-check-eco1
 ECO1_SIGNOFF ?= build/signoff/strip_eco1
 ECO1_CHECKS  ?= build/checks_eco1
 
 signoff: signoff-strip-eco1
+signoff-strip: signoff-strip-build
 
-signoff-strip-eco1: signoff-strip
+signoff-strip-build: signoff-pe
+	$(MAKE) strip-gds $(SIGNOFF_PE_VIEWS)
+
+signoff-strip-eco1: signoff-strip-build
 	$(MAKE) eco1-src eco1-gds
 	signoff run $(SIGNOFF_FLAGS) signoff/strip_eco1.toml
 	$(MAKE) -j2 eco1-own-checks eco1-flat-timing
