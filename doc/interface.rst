@@ -159,7 +159,7 @@ and lengths below are those of ``rtl/jtag_tap.v``.
    * - 0001
      - IDCODE
      - 32
-     - ``0x10008001``
+     - ``0x20008001``
      - no effect
    * - 1000
      - MBIST_CTRL
@@ -182,7 +182,7 @@ IDCODE fields:
 =======  ========  ====================================
 Bits     Value     Field
 =======  ========  ====================================
-31:28    0x1       version
+31:28    0x2       version
 27:12    0x0008    part number
 11:1     0x000     manufacturer
 0        1         fixed by IEEE 1149.1
@@ -194,7 +194,7 @@ MBIST_STATUS fields:
 Bits     Meaning
 =======  ============================================================
 0        busy: the test is running
-1        done: the last test has finished (cleared when a test starts)
+1        done: the last test has finished
 2        refused: the last request came while a PE was running
 34:3     fail flags, PE k macro m at bit 3 + 4k + m
 =======  ============================================================
@@ -203,6 +203,34 @@ Macro m: 0 is scratchpad bank 0 (west), 1 is scratchpad bank 1 (east), 2 is
 field SRAM 0 (lane 0) and 3 is field SRAM 1 (lane 1). A flag is set when any
 read of that macro gave a wrong bit, and is valid once done is set. A core
 reset clears the whole status, and a TAP reset clears only the request.
+
+Done, refused and the fail flags are cleared when the controller takes a
+request, so nothing of an earlier request is left in the status of a new one.
+Busy rises later, when the test itself starts, and a refused request sets
+refused at that point instead. Counted in rising edges of ``clk`` after the
+rising ``tck`` edge that leaves Update-DR and sets the request, a request goes
+through these steps:
+
+=========  ================================================================
+clk edge   Step
+=========  ================================================================
+1 and 2    the request passes the two-flop synchronizer
+3          the controller sees its rising edge and sets the arm bit
+4          the controller takes the arm bit and claims the configuration bus, and done, refused and the fail flags clear
+22         once the halted flags have settled, busy rises and the test starts, or refused is set
+=========  ================================================================
+
+From edge 4 on, the status therefore belongs to the new request. On silicon a
+``tck`` edge that comes just before a ``clk`` edge can cost the synchronizer
+one more edge, so every step may come one edge later. Edge 22 also comes later
+when an AHB access is on the core side as the controller claims the bus,
+because the controller gets the bus only between accesses. The TAP cannot
+capture the status that early, because MBIST_STATUS must be loaded first. The
+fastest sequence (Update-DR, Select-DR, Select-IR, the instruction, Update-IR,
+Select-DR, Capture-DR) captures 11 ``tck`` cycles after the request is set,
+and what it captures was sampled by the synchronizers two cycles before, long
+after edge 22. Over AHB the status can be read within the first few cycles
+(see Register map).
 
 Running MBIST
 ~~~~~~~~~~~~~
@@ -221,6 +249,10 @@ Running MBIST
 5. Shift a 0 into MBIST_CTRL, so that the next test can start, and reload the
    pools, since March C- leaves every macro at zero.
 
+Software on the AHB side can follow a test that the TAP started, in place of
+steps 3 and 4, by polling MBIST_STATUS in PE0's window until done reads 1 and
+then reading MBIST_FAIL (see Register map).
+
 A core reset clears the arm bit, so a request that was left high starts no
 test after the reset. The controller itself takes 2,560 cycles for the March
 operations, 16 for the halted flags to settle and 32 to drain the fail flags.
@@ -236,19 +268,21 @@ Register map
 
 Each PE has an 8 KB window at ``0x2000 * k``. Offsets within the window:
 
-===============  ========  ===  ===================================================
-Offset           Name      Acc  Contents
-===============  ========  ===  ===================================================
-0x0000-0x0FFF    SPAD      RW   scratchpad word ``offset[11:3]``; ``offset[2]`` 0 is bits 31:0, 1 is bits 63:32
-0x1000-0x11FF    FIELD     RW   field word ``offset[3]`` of instruction ``offset[8:4]``; ``offset[2]`` 0 is bits 31:0, 1 is bits 45:32 in data bits 13:0
-0x1400-0x15FF    GUARD     RW   guard of instruction ``offset[8:4]``, word ``offset[3:2]`` (table below)
-0x1800           CTRL      RW   bit 0 run, bit 1 count, bit 2 clear counters (reads 0)
-0x1804           STATUS    RO   bit 0 halted (run clear and no instruction in D, X1 or X2)
-0x1808           CYCLES    RO   cycles with CTRL.count set
-0x180C           ISSUED    RO   instructions issued with CTRL.count set
-0x1810           PRED      RO   bits 7:0: predicates
-0x1C00-0x1C3F    REG       RO   register ``offset[5:3]``; ``offset[2]`` 0 is bits 31:0, 1 is bits 63:32
-===============  ========  ===  ===================================================
+===============  ============  ===  ===================================================
+Offset           Name          Acc  Contents
+===============  ============  ===  ===================================================
+0x0000-0x0FFF    SPAD          RW   scratchpad word ``offset[11:3]``; ``offset[2]`` 0 is bits 31:0, 1 is bits 63:32
+0x1000-0x11FF    FIELD         RW   field word ``offset[3]`` of instruction ``offset[8:4]``; ``offset[2]`` 0 is bits 31:0, 1 is bits 45:32 in data bits 13:0
+0x1400-0x15FF    GUARD         RW   guard of instruction ``offset[8:4]``, word ``offset[3:2]`` (table below)
+0x1800           CTRL          RW   bit 0 run, bit 1 count, bit 2 clear counters (reads 0)
+0x1804           STATUS        RO   bit 0 halted (run clear and no instruction in D, X1 or X2)
+0x1808           CYCLES        RO   cycles with CTRL.count set
+0x180C           ISSUED        RO   instructions issued with CTRL.count set
+0x1810           PRED          RO   bits 7:0: predicates
+0x1820           MBIST_STATUS  RO   PE0 only: bit 0 busy, bit 1 done, bit 2 refused, bits 31:3 zero
+0x1824           MBIST_FAIL    RO   PE0 only: bit 4k + m is the fail flag of PE k, macro m
+0x1C00-0x1C3F    REG           RO   register ``offset[5:3]``; ``offset[2]`` 0 is bits 31:0, 1 is bits 63:32
+===============  ============  ===  ===================================================
 
 Guard words:
 
@@ -264,7 +298,8 @@ Unused bits of FIELD high beats read as zero and are ignored on write. Every
 register resets to zero. The ERROR cases of a PE access, in order of
 precedence:
 
-1. the core is in reset, or MBIST is running;
+1. the core is in reset, or MBIST is running (except for reads of
+   MBIST_STATUS and MBIST_FAIL);
 2. an offset outside the table, guard word 3, a guard index at or above
    ``POOL_DEPTH``, or a write to a read-only register (FIELD words exist for
    all 32 indices, whatever ``POOL_DEPTH`` is);
@@ -281,6 +316,29 @@ OKAY. A write to the high beat of the same word then writes the whole word to
 the macro and empties the register. Reads and other writes in between leave
 the register as it is. A new low beat replaces the one held. The core reset
 empties it.
+
+MBIST status words. MBIST_STATUS and MBIST_FAIL exist in PE0's window only,
+and the same offsets in the windows of PE1 to PE7 are outside the table. They
+hold bits 2:0 and bits 34:3 of the TAP's MBIST_STATUS register, read from the
+MBIST controller's own registers with no synchronizer. The configuration
+bridge answers them itself on the core side, with no cycle on the
+configuration bus, so they answer while the controller holds the bus and while
+PEs run, and software can poll a test that the TAP started. A write to either
+word gets ERROR and changes nothing.
+
+A read returns the status as it stands when the core side takes the read. An
+access reaches the core side at the hclk edge after its address phase (later
+while the slave is still finishing the handshake of the access before), and
+the core side takes it at the third rising edge of ``clk`` after that, behind
+a two-flop synchronizer (an edge later when the synchronizer needs it). A read
+taken at ``clk`` edge 4 after the Update-DR that sets a request, or earlier,
+returns the old status, and one taken from edge 5 on returns the new request's
+(see MBIST_STATUS fields). A read whose address phase comes one hclk cycle or
+more after that ``tck`` edge is therefore always new. For example, when a
+second test is requested after a passing one, reads of MBIST_STATUS taken up
+to edge 4 give ``0x2``, from edge 5 ``0x0``, from edge 23 ``0x1`` while the
+test runs, and ``0x2`` again once it has finished, with the new flags in
+MBIST_FAIL.
 
 Where requests meet
 -------------------
@@ -299,18 +357,32 @@ Where requests meet
      - the value in some cycle of the access; stop counting first to read a pair
    * - AHB access while MBIST runs
      - ERROR, for every PE register
+   * - AHB read of MBIST_STATUS or MBIST_FAIL while the MBIST controller holds the configuration bus, or while PEs run
+     - OKAY with the status as it stands when the core side takes the read; the configuration bus is not used
+   * - AHB write to MBIST_STATUS or MBIST_FAIL
+     - ERROR at any time; nothing changes
+   * - AHB access to offset 0x1820 or 0x1824 in the window of PE1 to PE7
+     - ERROR
+   * - AHB read of MBIST_STATUS or MBIST_FAIL while the controller takes a new request
+     - the old status when taken at ``clk`` edge 4 after the request's Update-DR or earlier, the new request's status from edge 5 (done, refused and the fail flags clear, then busy or refused is set at edge 22)
    * - MBIST request while a PE runs
      - refused: status bit 2 set, no test
    * - MBIST request while an AHB access is on the core side
      - the test starts after that access is answered
+   * - New MBIST request (MBIST_CTRL set to 0 and back to 1) while a test runs
+     - the arm bit holds it, and a second test is claimed at the first cycle after the first finishes, which clears the first test's result within a few core cycles; wait for done before requesting again
    * - AHB access during a core reset
-     - ERROR
+     - ERROR, also for the MBIST status words
    * - Core reset while an access waits
      - ERROR for that access, which may have taken effect if the core side finished it just before the reset
    * - AHB reset while an access is on the core side
      - the core side finishes it and drops the answer; the first new access waits until then
    * - TAP reset while MBIST runs
-     - the test runs on; status is read again after the reset
+     - the test runs on; status is read again after the reset, and reads over AHB are not affected
+   * - AHB reset while MBIST runs
+     - the test runs on; the status words are read again after the AHB reset
+   * - Core reset while MBIST runs
+     - the test stops and the whole status is cleared
    * - Two instructions dequeue one queue back to back
      - the second takes the next entry (the effective head); each token is dequeued once
    * - A token arrives while an instruction dequeues
@@ -356,3 +428,13 @@ Port                             Dir  Function
 ``scan_in[7:0]``                 in   chain inputs
 ``scan_out[7:0]``                out  chain outputs
 ===============================  ===  ===============================================
+
+Release 1.1
+-----------
+
+This document describes the strip with ECO 1. Release 1.1 differs in three
+points. Its IDCODE is ``0x10008001`` (version 1). It has no MBIST status words,
+so offsets 0x1820 and 0x1824 get ERROR in every window. Its MBIST controller
+clears done, refused and the fail flags only when a test enters RUN, at
+``clk`` edge 22 after the Update-DR, so a refused request leaves done and the
+fail flags of the previous test in place.
