@@ -47,44 +47,84 @@ $(ECO1_BUILD)/synth.v: $(ECO1_SRC)/strip_eco1.json eco1-FORCE
 clean::
 	rm -rf $(ECO1_BUILD)
 
-# Layout ECO on a copy of the strip's final database (eco/eco1/stage.tcl), then
-# the strip's own finish stage and stream-out
+# Layout ECO on a copy of the strip's final database, in two steps: the
+# changed cones (eco/eco1/stage.tcl), then hold and slew where the first
+# step's route broke them (eco/eco1/stage_hold.tcl), on parasitics extracted
+# in a session of their own. The strip's own finish stage and stream-out follow.
 ECO1_THREADS ?= $(STRIP_THREADS)
 ECO1_PE_LEF    = $(or $(PE_BUILD),build/pe)/pe_final.lef
 ECO1_PE_LIB    = $(or $(PE_BUILD),build/pe)/pe_final_ss.lib
 ECO1_PE_LIB_FF = $(or $(PE_BUILD),build/pe)/pe_final_ff.lib
+ECO1_LIBERTY = $(foreach vt,$(STRIP_VT),$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,\
+	$(STRIP_KIT)/lib/NLDM/asap7sc7p5t_$(group)))
 ECO1_ENV = FLOW_VT="$(STRIP_VT)" FLOW_CORNER=SS STRIP_PE_LEF=$(ECO1_PE_LEF) STRIP_PE_LIB=$(ECO1_PE_LIB) \
 	STRIP_PE_LIB_FF=$(ECO1_PE_LIB_FF) STRIP_SDC=$(STRIP_SDC) STRIP_REPORTS=$(ECO1_BUILD)/reports \
-	ECO1_BUILD=$(ECO1_BUILD) ECO1_START=$(ECO1_START_BUILD)/final.odb ECO1_START_SPEF=$(ECO1_START_BUILD)/final.spef \
-	ECO1_START_SYNTH=$(ECO1_START_BUILD)/synth.v ECO1_SYNTH=$(ECO1_BUILD)/synth.v
+	STRIP_ECO_SLEW_MARGIN=$(STRIP_ECO_SLEW_MARGIN) STRIP_ECO_HOLD_MARGIN_PS=$(STRIP_ECO_HOLD_MARGIN_PS) \
+	ECO1_CONES=$(ECO1_BUILD)/cones.tcl
 
-# $(call eco1_stage,SCRIPT,LOG) runs one OpenROAD session
+# $(call eco1_stage,SCRIPT,LOG,INPUT,MORE_ENV) runs one OpenROAD session
 define eco1_stage
 	@mkdir -p $(ECO1_BUILD)/logs $(ECO1_BUILD)/reports
 	@echo "eco1 $(2)"
-	@$(ECO1_ENV) STRIP_IN=$< STRIP_OUT=$@ openroad -no_init -no_splash -threads $(ECO1_THREADS) -exit $(1) \
+	@$(ECO1_ENV) $(4) STRIP_IN=$(3) STRIP_OUT=$@ openroad -no_init -no_splash -threads $(ECO1_THREADS) -exit $(1) \
 		>$(ECO1_BUILD)/logs/$(2).log 2>&1 || { tail -20 $(ECO1_BUILD)/logs/$(2).log; exit 1; }
 endef
 
-.PHONY: eco1-stage eco1-finish eco1-gds
+.PHONY: eco1-cones eco1-stage eco1-finish eco1-gds eco1-except-check
+eco1-cones: $(ECO1_BUILD)/cones.tcl
 eco1-stage: $(ECO1_BUILD)/eco.odb
 eco1-finish: $(ECO1_BUILD)/final.odb
 eco1-gds: $(ECO1_BUILD)/final.gds $(ECO1_BUILD)/scan_chains.txt
 
-$(ECO1_STAMPS)/stage.sha: $(ECO1_BUILD)/synth.v eco1-FORCE
-	$(call strip_stamp,$< $(ECO1_START_BUILD)/final.odb $(ECO1_START_BUILD)/final.spef $(ECO1_START_BUILD)/synth.v \
-		$(ECO1_PE_LIB) $(ECO1_PE_LIB_FF) $(STRIP_SDC) $(wildcard eco/eco1/stage*.tcl eco/eco1/cones*.py) \
-		flow/strip/corners.tcl flow/strip/settings.tcl flow/strip/regions.tcl flow/strip/legalize.tcl flow/common/asap7_rc.tcl,$(STRIP_VT))
+# Changed fan-in cones, by register and port name
+$(ECO1_STAMPS)/cones.sha: $(ECO1_BUILD)/synth.v eco1-FORCE
+	$(call strip_stamp,$< $(ECO1_START_BUILD)/synth.v $(ECO1_PE_LIB) eco/eco1/cones.py,$(STRIP_VT))
 
-$(ECO1_BUILD)/eco.odb: $(ECO1_STAMPS)/stage.sha
-	$(call eco1_stage,eco/eco1/stage.tcl,stage)
+$(ECO1_BUILD)/cones.tcl $(ECO1_BUILD)/cones.txt &: $(ECO1_STAMPS)/cones.sha
+	@echo "eco1 cones"
+	@eco/eco1/cones.py $(ECO1_START_BUILD)/synth.v $(ECO1_BUILD)/synth.v $(ECO1_BUILD) --liberty $(ECO1_LIBERTY) \
+		--macro $(ECO1_PE_LIB) > $(ECO1_BUILD)/cones.log 2>&1 || { tail -20 $(ECO1_BUILD)/cones.log; exit 1; }
+	@grep "^endpoints changed" $(ECO1_BUILD)/cones.txt
 
+# First step: the new cones, placed, repaired and routed
+$(ECO1_STAMPS)/stage.sha: $(ECO1_BUILD)/cones.tcl eco1-FORCE
+	$(call strip_stamp,$< $(ECO1_START_BUILD)/final.odb $(ECO1_START_BUILD)/final.spef $(ECO1_PE_LIB) $(ECO1_PE_LIB_FF) \
+		$(STRIP_SDC) eco/eco1/stage.tcl eco/eco1/stage_route.tcl flow/strip/corners.tcl flow/strip/settings.tcl \
+		flow/strip/regions.tcl flow/strip/legalize.tcl flow/common/asap7_rc.tcl,$(STRIP_VT) $(STRIP_ECO_SLEW_MARGIN) \
+		$(STRIP_ECO_HOLD_MARGIN_PS))
+
+$(ECO1_BUILD)/eco_cones.odb: $(ECO1_STAMPS)/stage.sha
+	$(call eco1_stage,eco/eco1/stage.tcl,stage,$(ECO1_START_BUILD)/final.odb,ECO1_SPEF=$(ECO1_START_BUILD)/final.spef)
+
+$(ECO1_STAMPS)/extract.sha: $(ECO1_BUILD)/eco_cones.odb eco1-FORCE
+	$(call strip_stamp,$< flow/strip/extract.tcl flow/strip/corners.tcl flow/strip/settings.tcl,)
+
+$(ECO1_BUILD)/eco_cones.spef: $(ECO1_STAMPS)/extract.sha
+	$(call eco1_stage,flow/strip/extract.tcl,extract,$(ECO1_BUILD)/eco_cones.odb,)
+
+# Second step: hold and slew that the first step's route broke
+$(ECO1_STAMPS)/stage_hold.sha: $(ECO1_BUILD)/eco_cones.spef eco1-FORCE
+	$(call strip_stamp,$< $(ECO1_BUILD)/eco_cones.odb $(ECO1_START_BUILD)/reports/final_summary.txt \
+		eco/eco1/stage_hold.tcl eco/eco1/stage_route.tcl flow/strip/corners.tcl flow/strip/settings.tcl \
+		flow/strip/regions.tcl flow/strip/legalize.tcl flow/common/asap7_rc.tcl,$(STRIP_VT) $(STRIP_ECO_SLEW_MARGIN) \
+		$(STRIP_ECO_HOLD_MARGIN_PS))
+
+$(ECO1_BUILD)/eco.odb: $(ECO1_STAMPS)/stage_hold.sha
+	$(call eco1_stage,eco/eco1/stage_hold.tcl,stage_hold,$(ECO1_BUILD)/eco_cones.odb,ECO1_SPEF=$(ECO1_BUILD)/eco_cones.spef \
+		ECO1_START_SUMMARY=$(ECO1_START_BUILD)/reports/final_summary.txt)
+
+# Fill, final files and parasitics, by the strip's own finish stage
 $(ECO1_STAMPS)/finish.sha: $(ECO1_BUILD)/eco.odb eco1-FORCE
 	$(call strip_stamp,$< $(ECO1_PE_LIB) $(ECO1_PE_LIB_FF) $(STRIP_SDC) flow/strip/finish.tcl flow/strip/corners.tcl \
 		flow/strip/port_clocks.tcl,$(STRIP_VT))
 
 $(ECO1_BUILD)/final.odb $(ECO1_BUILD)/final.def $(ECO1_BUILD)/final.v $(ECO1_BUILD)/final.spef &: $(ECO1_STAMPS)/finish.sha
-	$(call eco1_stage,flow/strip/finish.tcl,finish)
+	$(call eco1_stage,flow/strip/finish.tcl,finish,$(ECO1_BUILD)/eco.odb,)
+
+# The frozen check's exceptions in signoff/strip_eco1.toml must be the cells that this build removed.
+eco1-except-check: $(ECO1_BUILD)/eco.odb
+	eco/eco1/frozen_except.py $(ECO1_BUILD)/reports/eco1_frozen_except.txt signoff/strip_eco1.toml --check
 
 # The scan chains are those of the released strip.
 $(ECO1_BUILD)/scan_chains.txt: $(ECO1_BUILD)/final.odb
@@ -118,7 +158,7 @@ signoff-strip-build: signoff-pe
 	$(MAKE) strip-gds $(SIGNOFF_PE_VIEWS)
 
 signoff-strip-eco1: signoff-strip-build
-	$(MAKE) eco1-src eco1-gds
+	$(MAKE) eco1-src eco1-gds eco1-except-check
 	signoff run $(SIGNOFF_FLAGS) signoff/strip_eco1.toml
 	$(MAKE) -j2 eco1-own-checks eco1-flat-timing
 
