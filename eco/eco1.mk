@@ -177,7 +177,9 @@ eco1-own-checks:
 	$(PYTHON_EXE) scripts/check_gds_hierarchy.py $(ECO1_BUILD)/final.gds $(PE_BUILD)/final.gds $(ECO1_BUILD)/final.def \
 		| tee $(ECO1_CHECKS)/gds_hierarchy/strip.txt
 	scripts/ir_hierarchy.py --pe $(IR_PE_REPORT) --strip $(ECO1_SIGNOFF)/report.json
-	MARKERS_DB=$(ECO1_BUILD)/final.odb MARKERS_OUT=$(ECO1_CHECKS)/markers/strip_final MARKERS_ECO_CELLS=$(ECO1_BUILD)/reports/eco_cells.txt \
+	cut -d' ' -f1 $(ECO1_BUILD)/reports/eco1_cells_added.txt $(ECO1_BUILD)/reports/eco1_hold_cells_added.txt \
+		> $(ECO1_CHECKS)/markers/eco_cells.txt
+	MARKERS_DB=$(ECO1_BUILD)/final.odb MARKERS_OUT=$(ECO1_CHECKS)/markers/strip_final MARKERS_ECO_CELLS=$(ECO1_CHECKS)/markers/eco_cells.txt \
 		openroad -no_init -no_splash -threads 4 -exit scripts/drc_markers.tcl > $(ECO1_CHECKS)/markers/strip_final.log 2>&1 \
 		|| { tail -5 $(ECO1_CHECKS)/markers/strip_final.log; exit 1; }
 	$(PYTHON_EXE) scripts/drc_markers_summary.py $(ECO1_CHECKS)/markers/strip_final.tsv --signoff-drc $(ECO1_SIGNOFF)/drc \

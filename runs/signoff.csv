@@ -32,3 +32,20 @@ strip,setup_slack_ns,0.029906
 strip,synth_cells,11203
 strip,timed_endpoints,49247
 strip,wire_length_um,228584
+strip_eco1,bench_issue_rate,1
+strip_eco1,bench_mbist_cycles,2770
+strip_eco1,bench_window_end_ns,23735
+strip_eco1,bench_window_start_ns,22975
+strip_eco1,cell_area_um2,2617.5
+strip_eco1,core_area_um2,99716.2
+strip_eco1,die_area_um2,100631
+strip_eco1,excepted_endpoints,1196
+strip_eco1,exceptions,24
+strip_eco1,hold_slack_ns,0.002053
+strip_eco1,max_delays_ns,33.75
+strip_eco1,period_ns,1.25
+strip_eco1,power_mw,158.217
+strip_eco1,setup_slack_ns,0.025178
+strip_eco1,synth_cells,11207
+strip_eco1,timed_endpoints,49247
+strip_eco1,wire_length_um,242475
