@@ -242,24 +242,24 @@ the released RTL, flow and sign-off configuration before the ECO was made.
      - Release 1.1 clears done and the fail flags only when the controller enters RUN, about 22 core cycles after the TAP's Update-DR, and a refused request never clears done. After a passing test and no core reset, a second test on a failing macro reads busy 0, done 1 and no fail flag in that window, over AHB and over the TAP at the fastest Capture-DR.
      - serious
      - Done, refused and the fail flags clear when the controller takes the arm bit (idle to claim), with no new flop. doc/interface.rst gives the core cycle from which the status belongs to the new request.
-     - Bench of the patched copy: two tests back to back without a core reset, the second with a planted fault, read over AHB and the TAP right after the second Update-DR
+     - Bench of the patched copy (``test=mbist_fault``): two tests back to back without a core reset, the second with a planted fault, read over AHB and the TAP right after the second Update-DR, and a refused request read over both; each fails on release 1.1. The TAP's fastest Capture-DR comes 11 ``tck`` cycles after the request, after RUN, so over the TAP release 1.1 shows the old result only after a refused request, and AHB is where the old rule shows.
    * - E2
      - The frozen placement item leaves filler, tap and decap cells out, and an exception that matches no change fails the item, so listing the removed fillers as exceptions fails it.
      - serious
      - ``signoff/strip_eco1.toml`` lists under ``except`` only the logic cells that the ECO removes or replaces, as the frozen check prints them.
-     - Sign-off ``frozen`` of strip_eco1 in the closing run
+     - Sign-off ``frozen`` of strip_eco1: 7 of 7 on the development build, 787 removed cells listed, none matching no change (runs/strip_eco1.rst); to be repeated in the closing run
    * - E3
      - With the strip's design file, the rtl, gatesim, mutants and coverage checks of the ECO would read the release 1.1 sources, and the new IDCODE and the bridge's new answers would fail rtl and gatesim.
      - serious
      - The ECO has a design file of its own, written by ``make eco1-src`` into the patched copy, naming the patched RTL, bench and model.
-     - Sign-off ``rtl``, ``gatesim`` and ``mutants`` of strip_eco1 in the closing run
+     - Sign-off ``rtl``, ``gatesim`` and ``mutants`` of strip_eco1: pass on the development build (runs/strip_eco1.rst); to be repeated in the closing run
    * - E4
      - The record check can't run for a configuration with no row in runs/signoff.csv, and fails.
      - minor
      - strip_eco1 is recorded with ``--record`` on the first passing ECO build, and its rows are committed before the closing run.
-     - Sign-off ``record`` of strip_eco1 in the closing run
+     - The development build's sign-off was run with ``--record``, and its 17 rows are in runs/signoff.csv; sign-off ``record`` of strip_eco1 in the closing run
    * - E5
      - The strip's regions tile the core, so a new cell that joins no group has no legal site, and a kept wire on a pin beside a new cell stopped the router before (DRT-1231).
      - minor
      - The ECO places new cells through the strip's legalization step, which joins each to a region and locks every start cell, and destroys the wires of the nets beside new cells, found by query.
-     - ECO stage log (legal placement, no router violations) in the closing run
+     - ECO stage logs of the development build: every new cell joined a region, 0 router violations in both steps, sign-off ``placement`` and ``routing`` pass (runs/strip_eco1.rst); to be repeated in the closing run

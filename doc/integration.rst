@@ -416,10 +416,15 @@ clock. ``scan_en`` then rises again for the unload.
 MBIST
 -----
 
-MBIST runs with ``test_mode`` and ``scan_en`` low and is driven entirely
-through the TAP. The instruction codes, the register lengths and fields and
-the sequence that starts a test and reads its result are in doc/interface.rst,
-section TAP instructions. Every PE must be halted first, and the pools must be
+MBIST runs with ``test_mode`` and ``scan_en`` low and is started through the
+TAP. The instruction codes, the register lengths and fields and the sequence
+that starts a test and reads its result are in doc/interface.rst, section TAP
+instructions. With ECO 1, software on the chip can also follow a test and
+read its result over AHB, from MBIST_STATUS (0x1820) and MBIST_FAIL (0x1824)
+in the window of PE 0, without a JTAG host, and a tester tells the ECO'd
+strip by its IDCODE, 0x20008001. Release 1.1 answers those offsets with
+ERROR, reads IDCODE 0x10008001, and leaves the previous test's done and fail
+flags in place until a new test enters RUN. Every PE must be halted first, and the pools must be
 reloaded afterwards, because March C- leaves every macro at zero. On the
 closing run's final netlists of both levels our MBIST simulation passes all
 32 macros, with done read 2,784 core cycles after the request, against the
