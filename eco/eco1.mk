@@ -51,7 +51,7 @@ clean::
 # changed cones (eco/eco1/stage.tcl), then hold and slew where the first
 # step's route broke them (eco/eco1/stage_hold.tcl), on parasitics extracted
 # in a session of their own. The strip's own finish stage and stream-out follow.
-ECO1_THREADS ?= $(STRIP_THREADS)
+ECO1_THREADS ?= 8
 ECO1_PE_LEF    = $(or $(PE_BUILD),build/pe)/pe_final.lef
 ECO1_PE_LIB    = $(or $(PE_BUILD),build/pe)/pe_final_ss.lib
 ECO1_PE_LIB_FF = $(or $(PE_BUILD),build/pe)/pe_final_ff.lib

@@ -46,3 +46,4 @@ signoff_2,pe,signoff,11.2,0,0.3,0,0,3679.0,26064,closing run 2: make signoff fro
 signoff_2,strip,signoff,30.0,0,2.7,0,0,2608.2,17838,closing run 2: strip SIGNOFF PASS (30 passed; record 19 of 19); own checks and flat timing pass (flat FF hold +2.4 ps on mem_rx0_data[65]); 3 h 30 min in all
 signoff_2,strip,flat,30.5,0,2.4,,,,,every mode through every PE copy; FF hold +2.4 ps on the port path mem_rx0_data[65] (sign-off +2.7 ps); PE-internal +3.0 ps at FF; PE boundary +9.1 ps at FF and +19.5 ps at SS; flat_summary PASS
 release_1_1,strip,release,30.0,0,2.7,0,0,2608.2,17838,signoff run --release on signoff_2's databases: PE PASS and strip PASS; views from signoff_2
+strip_eco1,strip_eco1,signoff,25.2,0,2.1,0,0,2617.5,17974,ECO 1 development build on the released strip of signoff_2: 210 cones replaced, 923 cells added and 787 removed, 0 router violations; SIGNOFF PASS (30 passed) recorded with --record; own checks pass

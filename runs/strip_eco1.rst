@@ -22,7 +22,7 @@ Layout ECO         eco/eco1/stage.tcl 35.5 min, extraction 13 s,
                    eco/eco1/stage_hold.tcl 26.7 min, finish 2.1 min, GDS
                    14 s; four threads
 Sign-off           ``signoff run -j 12 signoff/strip_eco1.toml --record``,
-                   06:58 to 07:35 on 2026-12-23
+                   06:58 to 07:18 on 2026-12-23 (20 min)
 =================  ==========================================================
 
 The changed cones
@@ -139,10 +139,53 @@ On the ECO's final netlist and GDS, with the PE of closing run 2:
 ======================================  ==========================================================
 Check                                   Result
 ======================================  ==========================================================
-MBIST over the TAP and AHB (netlists)   PASS, 32 macros, done 2,784 core cycles after the request;
-                                        58 AHB polls, busy from cycle 52, done at 2,674; both words
-                                        equal to the TAP's status
+Scan shift, strip                       PASS, 4 chains of 8,460, 8,457, 8,446 and 8,441 flops, as in
+                                        release 1.1, 9,417 shift cycles
+MBIST over the TAP and AHB (netlists)   PASS, 32 macros from starts 1, 2, 3 and ones, done 2,784
+                                        core cycles after the request; 58 AHB polls, busy from
+                                        cycle 52, done at 2,674; both words equal to the TAP's status
+Control outputs after reset             PASS, 31 outputs known after every reset, on the patched
+                                        RTL and on the ECO's netlist with the PE netlist
+Cells and SLVT share                    PASS, strip 17,974 cells with no SLVT; PE as released
+Well taps                               PASS, 4,526 of 4,526 wells of the strip's GDS tapped
+GDS hierarchy                           PASS, the PE placed 8 times as an instance of its own cell;
+                                        no cell below it holds a shape twice
+IR at the hierarchy                     PASS, 1.82% VDD and 1.88% VSS, 2.28% and 2.34% at 1.25
+                                        times the workload's power, against 3%
+Router markers                          147 on the ECO's final database (100 in release 1.1),
+                                        49 of them at a cell that the ECO added, none at a PE pin
 ======================================  ==========================================================
+
+Of the 147 router markers, 88 lie in a window of the sign-off DRC run. Near
+42 of those lie only deck markers of rules that stock blocks break too, which
+sign-off does not judge, and near 46 none at all. The judged deck rules pass.
+
+Flat timing
+-----------
+
+``make eco1-flat-timing``, every PE copy on its own netlist and parasitics,
+with the ECO's sign-off netlist and parasitics at the top
+(build/flat_eco1/summary.txt, func; the other modes read the same)::
+
+    mode     corner check           all    registers  pe-internal  pe-boundary
+    func     SS     setup         +25.7       +111.3
+    func     SS     hold          +16.1        +16.1        +16.1        +19.2
+    func     FF     hold           +1.7         +3.0         +3.0         +3.7
+    shift    SS     setup        +810.5      +4283.3
+    flat_summary: PASS, 40 figures from 4 modes
+
+The worst FF hold of all paths is the port path that sign-off also finds
+worst, ``mem_rx1_data[12]`` into ``u_west/u_rx1``, at +1.7 ps, 0.4 ps below
+sign-off's +2.1 ps. Across a PE boundary FF hold fell from +9.1 ps in release
+1.1 to +3.7 ps, from ``u_pe0/u_out0`` into ``u_west/u_tx0``, since the west
+column's clock moved with the trunk's wires. Inside the PEs nothing changed.
+
+A second build of the whole chain by make in a folder of its own
+(``make eco1-gds ECO1_BUILD=build/strip_eco1_make ECO1_THREADS=3``) gave the
+first step's summary, the lists of added, removed and re-routed cells and
+nets, and the extracted parasitics exactly as this build did with four
+threads, so the route does not depend on the thread count here. The default
+is now eight threads.
 
 What was not run
 ----------------

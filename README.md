@@ -134,6 +134,8 @@ Known weaknesses of ECO 1, from runs/strip_eco1.rst:
   among them, which moved the west column's clock by about 12 ps, so a second
   step had to add hold buffers. FF hold ends at +2.1 ps against release
   1.1's +2.7 ps.
+- Flat timing reads FF hold +1.7 ps at the same port, and +3.7 ps across a
+  PE boundary into `u_west/u_tx0`, where release 1.1 had +9.1 ps.
 - The top's wire length grew by 6%, more than the new cells explain, and the
   worst slew is on a new net, 312.7 ps against the limit of 320 ps.
 - The patched bench reads its case files from the copy's folder
