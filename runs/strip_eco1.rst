@@ -182,18 +182,20 @@ sign-off's +2.1 ps. Across a PE boundary FF hold fell from +9.1 ps in release
 1.1 to +3.7 ps, from ``u_pe0/u_out0`` into ``u_west/u_tx0``, since the west
 column's clock moved with the trunk's wires. Inside the PEs nothing changed.
 
-A second build of the whole chain by make in a folder of its own
-(``make eco1-gds ECO1_BUILD=build/strip_eco1_make ECO1_THREADS=3``) gave the
-first step's summary, the lists of added, removed and re-routed cells and
-nets, and the extracted parasitics exactly as this build did with four
-threads, so the route does not depend on the thread count here. The default
-is now eight threads.
+A second build of the whole chain by make in a folder of its own, from the
+patched copy to the GDS and the check of the except list (``make eco1-gds
+eco1-except-check ECO1_BUILD=build/strip_eco1_make ECO1_THREADS=3``, 88 min
+beside the other runs), gave the same lists of added, removed and re-routed
+cells and nets in both steps, and a final netlist and parasitics equal to
+this build's, with three threads where this build had four. The route does
+not depend on the thread count here, and the default is now eight threads.
 
 What was not run
 ----------------
 
-This build is not the closing run. Its first step ran with a copy of
-eco/eco1/stage.tcl from before the frozen check's names were written in the
-check's own form (the list was converted by the same mapping), and a later
-run of the committed step gave the same summary, removed list and re-routed
-list.
+This build is not the closing run: the PE and the released strip were not
+rebuilt, and our own checks on the released strip were not repeated. Its
+first step ran with a copy of eco/eco1/stage.tcl from before the frozen
+check's names were written in the check's own form (the list was converted
+by the same mapping). The make build above, with the committed scripts, gave
+the same final netlist and parasitics, so the figures stand for them.
