@@ -208,3 +208,11 @@ release-check-eco1:
 		grep -E '^SIGNOFF' $(RELEASE_OUT)/$$config.log || { echo "release bars $$config: no verdict"; status=1; }; \
 	done; \
 	exit $$status
+
+# Picture of the ECO'd strip's west end, with the cells that the ECO added highlighted
+.PHONY: eco1-image
+eco1-image: $(ECO1_BUILD)/final.odb
+	ECO1_DB=$< ECO1_REPORTS=$(ECO1_BUILD)/reports ECO1_IMAGE=runs/strip_eco1.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -gui -threads 2 -exit eco/eco1/image.tcl >$(ECO1_BUILD)/logs/image.log 2>&1 \
+		|| { tail -5 $(ECO1_BUILD)/logs/image.log; exit 1; }
+	@grep "^eco1 image:" $(ECO1_BUILD)/logs/image.log
