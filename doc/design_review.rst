@@ -247,19 +247,19 @@ the released RTL, flow and sign-off configuration before the ECO was made.
      - The frozen placement item leaves filler, tap and decap cells out, and an exception that matches no change fails the item, so listing the removed fillers as exceptions fails it.
      - serious
      - ``signoff/strip_eco1.toml`` lists under ``except`` only the logic cells that the ECO removes or replaces, as the frozen check prints them.
-     - Sign-off ``frozen`` of strip_eco1: 7 of 7 on the development build, 787 removed cells listed, none matching no change (runs/strip_eco1.rst); to be repeated in the closing run
+     - Sign-off ``frozen`` of strip_eco1: 7 of 7 on the development build (runs/strip_eco1.rst) and in closing run 3 and its release bars (runs/signoff_3.rst, runs/release_1_2.rst), 787 removed cells listed, none matching no change
    * - E3
      - With the strip's design file, the rtl, gatesim, mutants and coverage checks of the ECO would read the release 1.1 sources, and the new IDCODE and the bridge's new answers would fail rtl and gatesim.
      - serious
      - The ECO has a design file of its own, written by ``make eco1-src`` into the patched copy, naming the patched RTL, bench and model.
-     - Sign-off ``rtl``, ``gatesim`` and ``mutants`` of strip_eco1: pass on the development build (runs/strip_eco1.rst); to be repeated in the closing run
+     - Sign-off ``rtl`` (6 of 6), ``gatesim`` (24 of 24) and ``mutants`` (30 of 30; control 19 of 20) of strip_eco1 on the patched sources: pass on the development build (runs/strip_eco1.rst) and in closing run 3 (runs/signoff_3.rst)
    * - E4
      - The record check can't run for a configuration with no row in runs/signoff.csv, and fails.
      - minor
      - strip_eco1 is recorded with ``--record`` on the first passing ECO build, and its rows are committed before the closing run.
-     - The development build's sign-off was run with ``--record``, and its 17 rows are in runs/signoff.csv; sign-off ``record`` of strip_eco1 in the closing run
+     - The development build's sign-off was run with ``--record``, and its 17 rows are in runs/signoff.csv; sign-off ``record`` of strip_eco1 passes 19 of 19 in closing run 3 and in its release bars (runs/signoff_3.rst)
    * - E5
      - The strip's regions tile the core, so a new cell that joins no group has no legal site, and a kept wire on a pin beside a new cell stopped the router before (DRT-1231).
      - minor
      - The ECO places new cells through the strip's legalization step, which joins each to a region and locks every start cell, and destroys the wires of the nets beside new cells, found by query.
-     - ECO stage logs of the development build: every new cell joined a region, 0 router violations in both steps, sign-off ``placement`` and ``routing`` pass (runs/strip_eco1.rst); to be repeated in the closing run
+     - ECO stage logs: every new cell joined a region and 0 router violations in both steps, on the development build (runs/strip_eco1.rst) and in closing run 3, whose ECO reports equal the development build's; sign-off ``placement`` and ``routing`` pass in both (runs/signoff_3.rst)

@@ -12,11 +12,16 @@ is specified in doc/interface.rst and the budgets are derived in
 doc/timing.rst. These notes add what the chip needs to place, clock, reset,
 constrain and test the strip.
 
-The figures below come from closing run 2 (runs/signoff_2.rst), which
-built the whole design from a clean clone and ran the whole sign-off at both
-levels, and from the release 1.1 views made from it (runs/release_1_1.rst).
-The PE and the strip both give SIGNOFF PASS, and the release bars pass at
-both levels. "The closing run" below means closing run 2.
+These notes describe release 1.2: the PE of release 1.1 and the strip with
+ECO 1 (MBIST status over AHB, the MBIST result cleared when a request is
+taken, IDCODE 0x20008001; doc/interface.rst). The figures below come from
+closing run 3 (runs/signoff_3.rst), which built the whole design and the ECO
+from a clean clone and ran the whole sign-off on the PE, the released strip
+and the ECO'd strip, and from the release 1.2 views made from it
+(runs/release_1_2.rst). All three give SIGNOFF PASS, and the release bars
+pass on the PE and the ECO'd strip. "The closing run" below means closing
+run 3, and its strip figures are those of the ECO'd strip. Where release 1.1
+differs, the section says so.
 
 Placement
 ---------
@@ -30,8 +35,9 @@ PEs stand at x = 12.528 + 86.832 k um (k = 0 to 7), y = 0.576 um, each
 
 Every signal pin sits on the die edge, on M4 or M6 at the west and east ends
 and on M5 or M7 at the north and south edges. The positions are those of the
-closing run's placed database (build/strip/final.def), and the strip's
-abstract (LEF) is the same file as in release 1.0. flow/strip/pins.tcl gives each group its region (the north edge
+closing run's placed database (build/strip/final.def, which ECO 1 leaves
+as it is), and the strip's abstract (LEF) is the same file as in releases
+1.0 and 1.1. flow/strip/pins.tcl gives each group its region (the north edge
 west of PE0's east side for ``mem_*`` and ``ahb_*``, the gap for each south
 link, and the whole east or west end), so the order within a group can move
 from run to run while the group stays in its region.
@@ -138,15 +144,20 @@ and the limit on it.
 =======  ===========  =========  =========  =========  =========================  ============
 Pin      Period (ps)  SS (ps)    TT (ps)    FF (ps)    Port registers, SS/TT/FF   Limit (ps)
 =======  ===========  =========  =========  =========  =========================  ============
-clk      1,250        499.9      380.5      312.1      42.1 / 39.0 / 38.3         62.5
-hclk     2,500        109.3      78.5       62.3       6.8 / 7.1 / 7.6            125
-tck      20,000       143.2      103.2      82.0       2.7 / 2.5 / 2.4            1,000
+clk      1,250        504.4      384.1      315.3      47.4 / 42.6 / 41.3         62.5
+hclk     2,500        109.8      79.5       63.9       7.9 / 8.4 / 9.2            125
+tck      20,000       152.9      109.8      86.8       2.7 / 1.9 / 2.0            1,000
 =======  ===========  =========  =========  =========  =========================  ============
+
+ECO 1's route rewrote some wires of the kept clock trunk, so the mean
+arrivals are 3 to 10 ps later than release 1.1's (``clk`` 499.9, 380.5 and
+312.1 ps; ``hclk`` 109.3, 78.5 and 62.3 ps; ``tck`` 143.2, 103.2 and 82.0 ps,
+at SS, TT and FF). A chip balanced to release 1.1 must be balanced again.
 
 The chip balances ``clk`` so that the mean arrival in each strip lines up
 with the registers at the far end of each of its links: the memory tiles at
 the stream ports and the neighboring strips at the south and east links.
-The insertion changes from 312 to 500 ps between FF and SS, so the balance
+The insertion changes from 315 to 504 ps between FF and SS, so the balance
 must hold at every corner, not only at SS. Any difference between the two
 ends comes out of the link margins given under Links between strips.
 ``hclk`` is balanced the same way against the AHB fabric, and ``tck``, with
@@ -157,10 +168,11 @@ In scan shift the tester pulses ``clk``, ``hclk`` and ``tck`` in phase at
 assumption. The chip must deliver the three clocks to the strip's pins in
 phase, because a phase error at the pins comes out of the slack of these
 steps. In the closing run the smallest shift-mode slack between registers
-of two clocks is 4.30 ns (setup at SS, ``clk`` into ``hclk`` through the
+of two clocks is 4.28 ns (setup at SS, ``clk`` into ``hclk`` through the
 lockup latch ``scan_lockup_33``), and from ``scan_en``, which is timed
-against ``clk``, into the ``hclk`` and ``tck`` registers it is 276.7 and
-249.1 ps (hold at FF; the second into the TAP's reset synchronizer). The
+against ``clk``, into the ``hclk`` and ``tck`` registers it is 278.8 and
+246.8 ps (hold at FF; the second into the TAP's reset synchronizer). Release
+1.1 gave 4.30 ns, 276.7 ps and 249.1 ps. The
 second one sets what the chip may allow. Both come from
 ``scripts/shift_crossings.tcl``, an sta session of our own on the closing
 run's sign-off netlists, parasitics and shift constraints, with every PE copy
@@ -279,24 +291,30 @@ The budgets are those of doc/timing.rst, section Strip port budgets, each an
 input or output delay against the mean clock arrival. The figures are the
 worst slack of each group in func mode, setup at SS and hold at FF, from the
 timing tables of the whole sign-off run of the closing run, as
-``scripts/port_slack_table.py build/signoff/strip/timing`` reads them. Those
+``scripts/port_slack_table.py build/signoff/strip_eco1/timing`` reads them. Those
 tables give each endpoint's worst path, so an input group's figure is the
 worst endpoint whose worst path starts at the group.
 
 ==============================  =====  ===========  ==========  ==========  ==========  ==========
 Ports                           Clock  Budget (ps)  Setup in    Setup out   Hold in     Hold out
 ==============================  =====  ===========  ==========  ==========  ==========  ==========
-``mem_*``                       clk    450          +214.6      +421.2      +2.7        +79.9
-``south_*``                     clk    500          +95.4       +330.2      +3.0        +12.8
-``east_*``                      clk    625          +30.0       +418.9      +37.4       +12.2
-``ahb_*``                       hclk   1,000        +1,163.2    +1,228.1    +10.5       +58.6
-``tms``, ``tdi``, ``tdo``       tck    10,000       +9,617.2    +9,699.6    +25.6       +97.9
-``scan_*``, ``test_mode``       clk    625          +285.6      +322.4      +13.6       +70.9
+``mem_*``                       clk    450          +225.4      +399.7      +2.1        +88.1
+``south_*``                     clk    500          +90.5       +335.0      +5.9        +10.1
+``east_*``                      clk    625          +25.2       +424.6      +41.0       +8.7
+``ahb_*``                       hclk   1,000        +1,163.2    +1,227.7    +9.9        +57.2
+``tms``, ``tdi``, ``tdo``       tck    10,000       +9,603.8    +9,712.4    +25.7       +106.5
+``scan_*``, ``test_mode``       clk    625          +296.4      +319.4      +3.2        +70.3
 ==============================  =====  ===========  ==========  ==========  ==========  ==========
 
+Release 1.1's figures differ by up to 21.5 ps (``mem_*`` setup out, +421.2 ps
+there), since ECO 1 moved the west column's clock. Of the hold figures,
+``scan_*`` hold in fell most, from +13.6 ps, and ``mem_*`` hold in was +2.7 ps
+on ``mem_rx0_data[65]`` (runs/signoff_2.rst has release 1.1's table).
+
 In shift every port has half the 10 ns period (5,000 ps). The smallest hold
-slacks are on ``mem_rx0_data[65]`` into ``u_west/u_rx0`` and on
-``south_tx1_credit`` into ``u_gap2``. The clock at the far end of such
+slacks are on ``mem_rx1_data[12]`` into ``u_west/u_rx1`` (+2.1 ps),
+``scan_in[3]`` into ``u_west/u_rx1`` (+3.2 ps) and ``south_tx1_credit`` into
+``u_gap2`` (+5.9 ps), from ``port_slack_table.py --mode shift``. The clock at the far end of such
 a port may lead the strip's mean arrival by no more than the hold slack plus
 the far end's own clock-to-output and wire delay.
 
@@ -350,8 +368,8 @@ different links, so a real link has at least this):
 =====  ==============================================  ===============================
 Link   Wire and late sender clock, setup at SS         Late receiver clock, hold at FF
 =====  ==============================================  ===============================
-South  216 ps (500 + 500 + 330.2 + 95.4 - 1,210)       24 ps plus the wire
-East   489 ps (625 + 625 + 418.9 + 30.0 - 1,210)       58 ps plus the wire
+South  215.5 ps (500 + 500 + 335.0 + 90.5 - 1,210)     24.0 ps plus the wire
+East   489.8 ps (625 + 625 + 424.6 + 25.2 - 1,210)     57.7 ps plus the wire
 =====  ==============================================  ===============================
 
 Scan
@@ -428,7 +446,9 @@ flags in place until a new test enters RUN. Every PE must be halted first, and t
 reloaded afterwards, because March C- leaves every macro at zero. On the
 closing run's final netlists of both levels our MBIST simulation passes all
 32 macros, with done read 2,784 core cycles after the request, against the
-specification's limit of 10,000.
+specification's limit of 10,000. On the ECO'd strip it also polls
+MBIST_STATUS over AHB (58 reads, busy from core cycle 52 and done at 2,674)
+and reads MBIST_FAIL equal to the TAP's fail flags.
 
 Power and IR drop
 -----------------
@@ -442,17 +462,17 @@ at the workload's power.
 ==========================================  ======================  ======================================
 Figure                                      Value                   Run
 ==========================================  ======================  ======================================
-Strip power, workload                       158.2 mW                strip sign-off, runs/signoff_2.rst
-Eight PEs, within it                        150.2 mW (18.77 each)   PE sign-off, runs/signoff_2.rst
-Top level, within it                        8.0 mW (3.5 clock)      strip sign-off, runs/signoff_2.rst
-IR drop, top, bumps to PE pins              1.40% VDD (9.80 mV),    strip sign-off, runs/signoff_2.rst
-                                            1.44% VSS (10.09 mV)
-IR drop, PE                                 0.42% VDD (2.95 mV),    PE sign-off, runs/signoff_2.rst
+Strip power, workload                       158.2 mW                strip sign-off, runs/signoff_3.rst
+Eight PEs, within it                        150.2 mW (18.77 each)   PE sign-off, runs/signoff_3.rst
+Top level, within it                        8.0 mW (3.5 clock)      strip sign-off, runs/signoff_3.rst
+IR drop, top, bumps to PE pins              1.40% VDD (9.80 mV),    strip sign-off, runs/signoff_3.rst
+                                            1.48% VSS (10.37 mV)
+IR drop, PE                                 0.42% VDD (2.95 mV),    PE sign-off, runs/signoff_3.rst
                                             0.39% VSS (2.76 mV)
 ==========================================  ======================  ======================================
 
-Net by net, the two drops add to 1.82% on VDD and 1.84% on VSS against 2.4%.
-Scaled to 1.25 times the workload's power they reach 2.28% and 2.30%, which
+Net by net, the two drops add to 1.82% on VDD and 1.88% on VSS against 2.4%.
+Scaled to 1.25 times the workload's power they reach 2.28% and 2.34%, which
 leaves 0.7% of the 3% for the chip above the bumps. These sums come from our
 own ``scripts/ir_hierarchy.py`` on the closing run's two sign-off reports. It
 adds the worst drop of each level wherever it lies, so the sums err on the
@@ -463,19 +483,25 @@ Open items
 ----------
 
 - No sign-off item is open: signoff/pending is empty, and the release bars
-  pass at both levels (runs/release_1_1.rst).
-- Hold at FF has only 2.7 ps to spare at the strip, in every mode, on
-  ``mem_rx0_data[65]`` into ``u_west/u_rx0`` (see Port budgets); flat timing
-  reads the same path at 2.4 ps. At TT and SS the strip's worst hold is 11.9
-  and 16.5 ps.
+  pass on the PE and the ECO'd strip (runs/release_1_2.rst).
+- Hold at FF has only 2.1 ps to spare at the strip, in every mode, on
+  ``mem_rx1_data[12]`` into ``u_west/u_rx1`` (see Port budgets); flat timing
+  reads the same path at 1.7 ps. At TT and SS the strip's worst hold is 11.8
+  and 16.3 ps. Release 1.1 had 2.7 ps at FF.
 - Hold inside the PE has 0.3 ps at FF in the PE's own sign-off. Flat timing
   through every PE copy passes in all four modes, with 3.0 ps of hold at FF
   inside ``u_pe0`` (an MBIST collar address into its scratchpad macro) and
-  9.1 ps across a PE boundary.
+  3.7 ps across a PE boundary, from ``u_pe0/u_out0`` into ``u_west/u_tx0``
+  (9.1 ps in release 1.1).
+- The strip's worst data slew at SS is 312.7 ps against 320 ps, on a net
+  that ECO 1 added in the bridge.
 - Sign-off's DRC reads a fifth of the strip's windows. The router's own full
-  check finds 100 markers on the final database, none at a PE pin, and none
+  check finds 147 markers on the ECO'd strip's final database (100 on release
+  1.1's), 49 of them at a cell that the ECO added, none at a PE pin, and none
   of those inside the judged windows has a deck marker near it that sign-off
-  fails on (runs/signoff_2.rst).
+  fails on (runs/signoff_3.rst).
 - An output queue's ``count_two`` inverted in the load of its second entry is
-  a mutant that no test can show. The closing run's mutant check set it aside
-  by rule and passes.
+  a mutant that no test can show. The ECO'd strip's mutant check leaves it as
+  the one survivor of 20 control mutants (95%, against at least 70%), and the
+  released strip's set it aside by rule; both pass.
+- A second MBIST request while a test runs is specified but not tested.

@@ -257,9 +257,10 @@ A core reset clears the arm bit, so a request that was left high starts no
 test after the reset. The controller itself takes 2,560 cycles for the March
 operations, 16 for the halted flags to settle and 32 to drain the fail flags.
 The synchronizers in both directions and the polling add the rest. On the
-final netlists of the closing run (runs/signoff_1.rst), our MBIST simulation
+final netlists of closing run 3 (runs/signoff_3.rst), our MBIST simulation
 (``scripts/mbist_netlist_sim.py``) saw done 2,784 core cycles after the
-Update-DR that set the request, with all 32 macros passing. It runs ``tck`` at
+Update-DR that set the request, with all 32 macros passing, as on those of
+closing runs 1 and 2. It runs ``tck`` at
 50 MHz and polls every eight ``tck`` cycles (128 core cycles), so up to 128 of
 those cycles are polling.
 

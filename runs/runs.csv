@@ -47,3 +47,8 @@ signoff_2,strip,signoff,30.0,0,2.7,0,0,2608.2,17838,closing run 2: strip SIGNOFF
 signoff_2,strip,flat,30.5,0,2.4,,,,,every mode through every PE copy; FF hold +2.4 ps on the port path mem_rx0_data[65] (sign-off +2.7 ps); PE-internal +3.0 ps at FF; PE boundary +9.1 ps at FF and +19.5 ps at SS; flat_summary PASS
 release_1_1,strip,release,30.0,0,2.7,0,0,2608.2,17838,signoff run --release on signoff_2's databases: PE PASS and strip PASS; views from signoff_2
 strip_eco1,strip_eco1,signoff,25.2,0,2.1,0,0,2617.5,17974,ECO 1 development build on the released strip of signoff_2: 210 cones replaced, 923 cells added and 787 removed, 0 router violations; SIGNOFF PASS (30 passed) recorded with --record; own checks pass
+signoff_3,pe,signoff,11.2,0,0.3,0,0,3679.0,26064,closing run 3: make -j2 signoff from a fresh clone at 1fcf74e with an empty build; PE SIGNOFF PASS (29 passed) with the figures of signoff_2
+signoff_3,strip,signoff,30.0,0,2.7,0,0,2608.2,17838,closing run 3: released strip SIGNOFF PASS (30 passed; record 19 of 19) with the figures of signoff_2
+signoff_3,strip_eco1,signoff,25.2,0,2.1,0,0,2617.5,17974,closing run 3: ECO 1 on the strip built there; SIGNOFF PASS (31 passed; frozen 7 of 7; record 19 of 19); netlist and ECO reports equal strip_eco1's; own checks pass; 3 h 26 min to the ECO's own checks and flat timing
+signoff_3,strip_eco1,flat,25.7,0,1.7,,,,,every mode through every PE copy on the ECO'd strip; FF hold +1.7 ps on mem_rx1_data[12]; PE boundary +3.7 ps at FF; flat_summary PASS
+release_1_2,strip_eco1,release,25.2,0,2.1,0,0,2617.5,17974,signoff run --release on signoff_3's databases: pe PASS and strip_eco1 PASS; views from signoff_3

@@ -18,57 +18,48 @@ constraints are derived in doc/timing.rst.
 
 ## Status
 
-The design is signed off. The figures below come from closing run 2
-(runs/signoff_2.rst), which built both levels from RTL to GDS in a fresh
-clone at commit 60616a7 with an empty build folder, with `make signoff`.
-In that run `signoff run signoff/pe.toml` and `signoff run
-signoff/strip.toml` both gave SIGNOFF PASS, with signoff/pending empty, and
-our own checks and flat timing through every PE copy passed in every mode.
-The release bars (`signoff run --release`) pass at both levels on the same
-databases (runs/release_1_1.rst).
+The design is signed off as release 1.2 (runs/release_1_2.rst): the PE of
+release 1.1 and the strip with ECO 1 (section ECO 1 below). The figures
+below come from closing run 3 (runs/signoff_3.rst), which built the PE, the
+strip and the ECO from RTL to GDS in a fresh clone at commit 1fcf74e with an
+empty build folder, with `make -j2 signoff`. In that run `signoff run` gave
+SIGNOFF PASS on signoff/pe.toml, signoff/strip.toml and
+signoff/strip_eco1.toml, with signoff/pending empty, and our own checks and
+flat timing through every PE copy passed in every mode on both strips. The
+release bars (`signoff run --release`) pass on pe and strip_eco1 on the same
+databases.
 
 Known weaknesses, each written up in the run named:
 
 - Hold margins at FF are small: +0.3 ps inside the PE in its own sign-off
-  (+3.0 ps in flat timing) and +2.7 ps at the strip, on the memory stream
-  input `mem_rx0_data[65]` into `u_west/u_rx0`, which flat timing reads at
-  +2.4 ps (runs/signoff_2.rst).
+  (+3.0 ps in flat timing) and +2.1 ps at the ECO'd strip, on the memory
+  stream input `mem_rx1_data[12]` into `u_west/u_rx1`, which flat timing
+  reads at +1.7 ps. Across a PE boundary flat timing reads +3.7 ps, where
+  release 1.1 had +9.1 ps (runs/signoff_3.rst).
 - Detailed routing moves the clock trunk's taps apart after the clock tree
   stage has balanced them. The west branches run beside the stream and AHB
   buses at about twice the wire capacitance of the eastern ones, and on a
   scratch build the east taps came out up to 35 ps earlier than at global
   route (runs/strip_route_5.rst).
-- The ECO stage routes every net again. It now reads parasitics extracted
-  in a stage of its own, and an incremental route (`STRIP_ECO_ROUTE =
-  incremental`) ends clean keeping 16,023 of 16,106 untouched nets, but it is
-  two minutes slower and 2.7 ps of setup worse, so it is not the default
-  (runs/strip_taps_1.rst).
+- The strip's own ECO stage routes every net again. It now reads parasitics
+  extracted in a stage of its own, and an incremental route
+  (`STRIP_ECO_ROUTE = incremental`) ends clean keeping 16,023 of 16,106
+  untouched nets, but it is two minutes slower and 2.7 ps of setup worse, so
+  it is not the default (runs/strip_taps_1.rst).
 - `drt::check_drc` reports markers on routed databases where the router
-  ended with none: 120 on the strip's route database and 100 on its final
-  one, most between shapes of one net, none at a PE pin. They are there in
+  ended with none: 147 on the ECO'd strip's final database (100 on release
+  1.1's), most between shapes of one net, none at a PE pin. They are there in
   the router's own session too: routed and checked in one session, the PE
   gave 358 markers against the router's count of 0, the same report as after
   reading the database back. None of those inside the sign-off DRC windows
   has a deck marker near it that sign-off fails on, and most are of an
-  end-of-line keep-out rule that the deck does not have. Sign-off's DRC reads a fifth of the
-  strip's windows (runs/signoff_2.rst, `make drc-markers`).
+  end-of-line keep-out rule that the deck does not have. Sign-off's DRC reads
+  a fifth of the strip's windows (runs/signoff_2.rst, runs/signoff_3.rst,
+  `make drc-markers`).
 - One mutant of the strip survives: an output queue's count_two inverted in
   the load of its second entry. The issue rule never lets an output queue be
   full with an entry arriving, and with one entry the extra load only writes
   a slot that is read after it is loaded again, so no test can show it.
-
-ECO 1 is built and signed off in a development build, not yet in a closing
-run. It adds two MBIST status words to the AHB map (MBIST_STATUS at 0x1820
-and MBIST_FAIL at 0x1824 in the window of PE 0), clears the MBIST result
-when the controller takes a request, and moves the IDCODE to 0x20008001
-(doc/interface.rst). It is a patch on release 1.1, applied by make to a copy
-and laid into a copy of the signed-off strip's database (eco/, section ECO 1
-below). On the released strip of closing run 2, `signoff run
-signoff/strip_eco1.toml` gives SIGNOFF PASS with setup +25.2 ps at SS and
-hold +2.1 ps at FF, and our own checks pass on its netlist and GDS
-(runs/strip_eco1.rst). Release 1.2 waits for a closing run that rebuilds
-the PE, the strip and the ECO from a clean clone. The table below is release
-1.1's.
 
 The RTL is frozen (doc/plan.rst, RTL freeze). The outline built from it is a
 PE of 75.0 x 129.5 um (9,712.5 um2) and a strip of 705.9 x 142.6 um
@@ -77,23 +68,23 @@ finding or a failing test.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Setup at SS, 1.25 ns, OCV and uncertainty, every mode | PE +11.2 ps; strip +30.0 ps | runs/signoff_2.rst |
-| Hold at SS, TT and FF, every mode | PE +0.3 ps at FF, +5.6 ps at TT, +8.9 ps at SS; strip +2.7 ps at FF, +11.9 ps at TT, +16.5 ps at SS | runs/signoff_2.rst |
-| Flat timing through every PE copy, every mode | setup +30.5 ps at SS; hold +16.1 ps at SS, +2.4 ps at FF | runs/signoff_2.rst |
-| Clock-pin slew at most 60 ps at TT | PE 46.4 ps; strip 42.0 ps | runs/signoff_2.rst |
-| Port registers within 62.5 ps of the clock mean | PE 24.0 ps; strip 42.1 ps at SS | runs/signoff_2.rst |
-| SLVT at most 28% of cells | PE 18.9% of 26,064 final cells; strip 0% | runs/signoff_2.rst, scripts/count_cells.py |
-| Static IR drop, 0.5% PE and 1.9% top at peak workload | PE 0.42% VDD, 0.39% VSS; strip 1.40% VDD, 1.44% VSS | runs/signoff_2.rst |
-| Static IR drop at the hierarchy, 3% at 1.25 times peak power | 2.28% VDD, 2.30% VSS (PE and strip drops summed, then scaled) | runs/signoff_2.rst, scripts/ir_hierarchy.py |
-| Eight chains a PE within 2% of their mean | 466 to 467 flops; shift simulation passes on the final netlist | runs/signoff_2.rst |
-| Four strip chains within 2% of their mean | 8,441 to 8,460 flops, 0.12% from the mean; shift simulation passes on the final netlists | runs/signoff_2.rst, scripts/scan_shift_sim.py |
-| MBIST, 32 macros in under 10,000 core cycles | 2,770 cycles on RTL; 2,784 on the final netlists of both levels | runs/signoff_2.rst, scripts/mbist_netlist_sim.py |
-| Issue rate 1.0 in every PE in the workload | 1.0 on RTL (bench); the workload test passes on the final netlists of both levels (gatesim) | runs/signoff_2.rst |
-| Cells, about 24,000 a PE | 26,064 placed in the final PE | runs/signoff_2.rst |
-| Cells, about 15,000 in the top | 17,838 placed in the final strip | runs/signoff_2.rst |
-| Power at the workload | PE 18.8 mW; strip 158.2 mW | runs/signoff_2.rst |
-| DRC, routing, LVS | pass at both levels, the well-tap item included | runs/signoff_2.rst |
-| PE at 54% utilization, channels at most 12 um | PE die 75.0 x 129.5 um at 54.0% placed; strip die 705.9 x 142.6 um, gaps 11.8 um | runs/pe_floorplan.rst, runs/strip_route_3.rst |
+| Setup at SS, 1.25 ns, OCV and uncertainty, every mode | PE +11.2 ps; strip +25.2 ps | runs/signoff_3.rst |
+| Hold at SS, TT and FF, every mode | PE +0.3 ps at FF, +5.6 ps at TT, +8.9 ps at SS; strip +2.1 ps at FF, +11.8 ps at TT, +16.3 ps at SS | runs/signoff_3.rst |
+| Flat timing through every PE copy, every mode | setup +25.7 ps at SS; hold +16.1 ps at SS, +1.7 ps at FF | runs/signoff_3.rst |
+| Clock-pin slew at most 60 ps at TT | PE 46.4 ps; strip 42.0 ps | runs/signoff_3.rst |
+| Port registers within 62.5 ps of the clock mean | PE 24.0 ps; strip 47.4 ps at SS | runs/signoff_3.rst |
+| SLVT at most 28% of cells | PE 18.9% of 26,064 final cells; strip 0% | runs/signoff_3.rst, scripts/count_cells.py |
+| Static IR drop, 0.5% PE and 1.9% top at peak workload | PE 0.42% VDD, 0.39% VSS; strip 1.40% VDD, 1.48% VSS | runs/signoff_3.rst |
+| Static IR drop at the hierarchy, 3% at 1.25 times peak power | 2.28% VDD, 2.34% VSS (PE and strip drops summed, then scaled) | runs/signoff_3.rst, scripts/ir_hierarchy.py |
+| Eight chains a PE within 2% of their mean | 466 to 467 flops; shift simulation passes on the final netlist | runs/signoff_3.rst |
+| Four strip chains within 2% of their mean | 8,441 to 8,460 flops, 0.12% from the mean; shift simulation passes on the final netlists | runs/signoff_3.rst, scripts/scan_shift_sim.py |
+| MBIST, 32 macros in under 10,000 core cycles | 2,770 cycles on RTL; 2,784 on the final netlists of both levels, read over the TAP and over AHB | runs/signoff_3.rst, scripts/mbist_netlist_sim.py |
+| Issue rate 1.0 in every PE in the workload | 1.0 on RTL (bench); the workload test passes on the final netlists of both levels (gatesim) | runs/signoff_3.rst |
+| Cells, about 24,000 a PE | 26,064 placed in the final PE | runs/signoff_3.rst |
+| Cells, about 15,000 in the top | 17,974 placed in the final strip | runs/signoff_3.rst |
+| Power at the workload | PE 18.8 mW; strip 158.2 mW | runs/signoff_3.rst |
+| DRC, routing, LVS | pass at both levels, the well-tap item included | runs/signoff_3.rst |
+| PE at 54% utilization, channels at most 12 um | PE die 75.0 x 129.5 um at 54.0% placed; strip die 705.9 x 142.6 um, gaps 11.8 um | runs/signoff_3.rst (die sizes), runs/pe_floorplan.rst, runs/strip_route_3.rst |
 
 Figures through an SRAM rest on its typical-only view with a 10% derate,
 so they are estimates.
@@ -118,7 +109,9 @@ The released rtl/, tb/, sdc/ and flow/ stay as release 1.1 built them, so
   dead gates, legalizes the new cells with every start cell locked and
   routes the touched nets incrementally;
 - `eco/eco1/stage_hold.tcl`, which mends hold and slew where that route
-  broke them, after which the strip's own finish stage and stream-out run.
+  broke them, after which the strip's own finish stage and stream-out run;
+- `eco/eco1/image.tcl`, which draws the cells that the ECO added
+  (`make eco1-image`, runs/strip_eco1.png).
 
 `signoff/strip_eco1.toml` signs the result off against the strip's limits,
 with a `[frozen]` table that keeps ports, pins, pin order, outline, clock
@@ -128,7 +121,15 @@ and goals on the ECO's size. The cone comparison is structural, so cones
 that ABC rebuilt without a change in function are replaced too: 210 changed
 register inputs where 72 differ in function (runs/strip_eco1.rst).
 
-Known weaknesses of ECO 1, from runs/strip_eco1.rst:
+Closing run 3 (runs/signoff_3.rst) built the ECO again from a clean clone
+with eight threads and gave the development build's netlist, parasitics,
+reports and sign-off figures exactly: 923 cells added, 787 removed, none
+resized or moved, 3,498 nets re-routed as sign-off counts them, and 0
+router violations. `make eco1-image` draws the added cells:
+
+![ECO 1's added cells at the strip's west end, closing run 3](runs/strip_eco1.png)
+
+Known weaknesses of ECO 1, from runs/strip_eco1.rst and runs/signoff_3.rst:
 
 - The detailed router rewrote the wires of 27 kept clock nets, the trunk
   among them, which moved the west column's clock by about 12 ps, so a second
@@ -141,9 +142,17 @@ Known weaknesses of ECO 1, from runs/strip_eco1.rst:
 - The patched bench reads its case files from the copy's folder
   (build/strip_eco1/src/tests/cases), so `ECO1_BUILD` must stay at its
   default for the bench.
+- The router's markers on the final database rose from 100 to 147, 49 of
+  them at a cell that the ECO added; the judged deck rules pass in the
+  sign-off windows.
 - A second MBIST request while a test runs is specified but not tested.
 
 ## Releases
+
+Release 1.2 is tagged `v1.2` and recorded in runs/release_1_2.rst: the PE
+of release 1.1 and the strip with ECO 1. Its views come from closing run 3
+(`make eco1-views HANDOFF_RUN=signoff_3`), and the release bars pass on pe
+and strip_eco1 (`make release-check-eco1`).
 
 Release 1.1 is tagged `v1.1` and recorded in runs/release_1_1.rst. Its
 views come from closing run 2 (`make views HANDOFF_RUN=signoff_2`), and the
@@ -219,6 +228,7 @@ It ends with a line `N passed, N failed`.
 | `make eco1-gds` | the ECO'd strip from the released strip's final database, in build/strip_eco1/ |
 | `make signoff-strip-eco1` | the ECO'd strip, `signoff run signoff/strip_eco1.toml`, and our own checks and flat timing on it (part of `make signoff`) |
 | `make eco1-views`, `make release-check-eco1` | the hand-off views of the PE and the ECO'd strip, and the release bars of pe and strip_eco1 |
+| `make eco1-image` | the picture of the ECO's added cells, runs/strip_eco1.png, from the ECO's final database |
 | `make views` | the hand-off views of both levels in build/handoff/ (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC for each mode, chain maps), with a manifest; `HANDOFF_RUN` names the run |
 | `make release` | `make signoff`, then the views and the release bars (`signoff run --release`) of both levels; it fails while signoff/pending holds a row |
 | `make flat-timing` | flat timing through every PE copy in every mode, from the sign-off netlists and parasitics, into build/flat/ |
