@@ -132,4 +132,3 @@ clean::
 -include flow/model.mk
 -include flow/signoff.mk
 -include flow/handoff.mk
--include eco/eco1.mk

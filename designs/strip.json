@@ -84,6 +84,7 @@
       "+test=resets",
       "+test=mbist",
       "+test=mbist_fault +mbist_fault=u_pe0.u_field1.u_macro,19,37",
+      "+test=mbist_fault +mbist_fault=u_macro,20,5",
       "+test=links",
       "+test=hazards",
       "+test=ahb",

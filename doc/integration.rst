@@ -21,7 +21,9 @@ and the ECO'd strip, and from the release 1.2 views made from it
 (runs/release_1_2.rst). All three give SIGNOFF PASS, and the release bars
 pass on the PE and the ECO'd strip. "The closing run" below means closing
 run 3, and its strip figures are those of the ECO'd strip. Where release 1.1
-differs, the section says so.
+differs, the section says so. The sources now carry ECO 1 in the RTL, so the
+function described here is theirs, while the layout figures stay release
+1.2's until the strip is laid out again from them.
 
 Placement
 ---------

@@ -433,7 +433,8 @@ Port                             Dir  Function
 Release 1.1
 -----------
 
-This document describes the strip with ECO 1. Release 1.1 differs in three
+This document describes the strip as the sources give it, which includes
+ECO 1 (release 1.2). Release 1.1 differs in three
 points. Its IDCODE is ``0x10008001`` (version 1). It has no MBIST status words,
 so offsets 0x1820 and 0x1824 get ERROR in every window. Its MBIST controller
 clears done, refused and the fail flags only when a test enters RUN, at

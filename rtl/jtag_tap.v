@@ -19,7 +19,7 @@ module jtag_tap (
     input  wire [31:0] mbist_fail
 );
 
-    localparam [31:0] IDCODE_VALUE = 32'h10008001;
+    localparam [31:0] IDCODE_VALUE = 32'h20008001;
 
     localparam [3:0] CODE_IDCODE = 4'b0001;
     localparam [3:0] CODE_MBIST_CTRL = 4'b1000;

@@ -1,7 +1,7 @@
 // MBIST controller: March C- on every macro of the strip at once
 //
-// A rising edge of the TAP request sets the arm bit. The controller then claims
-// the configuration bus, waits until the halted flags of all eight PEs have had
+// A rising edge of the TAP request sets the arm bit. The controller clears the
+// last result as it takes the arm bit, then claims the configuration bus, waits until the halted flags of all eight PEs have had
 // time to settle, and either refuses or runs
 // {up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)} over 256
 // addresses, one operation a cycle. The collars compare locally, and the fail
@@ -117,6 +117,9 @@ module mbist_controller (
                     if (arm) begin
                         state <= STATE_CLAIM;
                         claim_q <= 1'b1;
+                        done_q <= 1'b0;
+                        refused_q <= 1'b0;
+                        fail_q <= 32'd0;
                     end
                 end
                 STATE_CLAIM: begin
@@ -129,9 +132,6 @@ module mbist_controller (
                     if ((wait_count == SETTLE_CYCLES) & all_halted) begin
                         state <= STATE_RUN;
                         busy_q <= 1'b1;
-                        done_q <= 1'b0;
-                        refused_q <= 1'b0;
-                        fail_q <= 32'd0;
                         en_q <= 1'b1;
                         clear_q <= 1'b1;
                         write_q <= 1'b0;

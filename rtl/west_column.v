@@ -170,6 +170,12 @@ module west_column (
         .core_up(core_up)
     );
 
+    // MBIST status, read by the TAP and the bridge
+    wire        mbist_busy;
+    wire        mbist_done;
+    wire        mbist_refused;
+    wire [31:0] mbist_fail;
+
     config_bridge u_bridge (
         .clk(clk),
         .rst_n(west_rst_n),
@@ -192,15 +198,15 @@ module west_column (
         .cfg_error(answer_error),
         .cfg_rdata(answer_rdata),
         .mbist_claim(mbist_claim),
-        .mbist_grant(mbist_grant)
+        .mbist_grant(mbist_grant),
+        .mbist_busy(mbist_busy),
+        .mbist_done(mbist_done),
+        .mbist_refused(mbist_refused),
+        .mbist_fail(mbist_fail)
     );
 
     // TAP and MBIST
     wire        mbist_request;
-    wire        mbist_busy;
-    wire        mbist_done;
-    wire        mbist_refused;
-    wire [31:0] mbist_fail;
 
     jtag_tap u_tap (
         .tck(tck),

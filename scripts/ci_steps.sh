@@ -29,10 +29,6 @@ step() {
 step signoff_pe_function signoff run signoff/pe.toml --only lock,design,bench,coverage,mutants --out "$out/pe_function"
 step signoff_strip_function signoff run signoff/strip.toml --only lock,design,bench,coverage,mutants --out "$out/strip_function"
 
-# ECO 1 of the strip: design and bench on the patched copy
-step eco1_src make eco1-src
-step signoff_strip_eco1_function signoff run signoff/strip_eco1.toml --only lock,design,bench --out "$out/strip_eco1_function"
-
 # PE flow through placement, with the flow's own checks
 step pe_flow make pe pe-views NUM_CORES=8
 step pe_early signoff run signoff/pe.toml --early build/pe/place.odb --out "$out/pe_early"
