@@ -76,6 +76,11 @@ report_checks -path_delay max -scenes SS -group_path_count 10 -sort_by_slack -fo
 report_checks -path_delay min -scenes FF -group_path_count 10 -sort_by_slack -digits 1 > $reports/grt_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.txt
 write_db [file rootname $::env(STRIP_OUT)]_grt.odb
+
+# Trials on a scratch copy may end at global route (STRIP_ROUTE_STOP=global)
+if {[info exists ::env(STRIP_ROUTE_STOP)] && $::env(STRIP_ROUTE_STOP) eq "global"} {
+  exit
+}
 set floor [expr {-1e-12 * $::env(STRIP_ROUTE_SLACK_PS)}]
 foreach corner $corners {
   set scene [sta::find_scene $corner]
