@@ -22,11 +22,19 @@ set delay_master [$db findMaster BUFx2_ASAP7_75t_R]
 
 # PE insertion delay
 # The PE's clk pin counts as a register pin that is clocked this much later.
-# The Liberty view gives it as max_clock_tree_path, but a view written with
-# ideal clocks has none in its arcs, and STRIP_PE_INSERTION_PS says so.
+# The Liberty view gives it as max_clock_tree_path, the latest register, but a
+# view written with ideal clocks has none in its arcs, and STRIP_PE_INSERTION_PS
+# says so. The setting takes one value for both corners, or a value for each
+# (SS 208.9 FF 125.6), such as the mean arrival at the PE's port registers.
+set insertion_setting [expr {[info exists ::env(STRIP_PE_INSERTION_PS)] ? $::env(STRIP_PE_INSERTION_PS) : ""}]
 foreach corner $corners {
-  if {[info exists ::env(STRIP_PE_INSERTION_PS)] && $::env(STRIP_PE_INSERTION_PS) ne ""} {
-    set pe_insertion($corner) $::env(STRIP_PE_INSERTION_PS)
+  if {[llength $insertion_setting] == 1} {
+    set pe_insertion($corner) $insertion_setting
+  } elseif {[llength $insertion_setting] > 1} {
+    if {![dict exists $insertion_setting $corner]} {
+      utl::error FLW 21 "STRIP_PE_INSERTION_PS gives no value for $corner"
+    }
+    set pe_insertion($corner) [dict get $insertion_setting $corner]
   } else {
     set lib_file [open $pe_lib($corner)]
     set text [read $lib_file]
@@ -60,6 +68,82 @@ for {set k 0} {$k < $strip_pe_count} {incr k} {
 }
 set region_x(east) [expr {([[[$block findInst u_pe[expr {$strip_pe_count - 1}]] getBBox] xMax] + [$core xMax]) / 2}]
 lappend taps [list east $region_x(east) flops]
+
+# Receiver taps
+# With STRIP_CLOCK_TREE=receivers, the top registers between a PE's
+# neighbours that capture its outputs (scan_out aside) get a tap of their
+# own, rx0 to rx7, on the trunk net of the PE's tap. A path from a PE output
+# then shares the clock down to that net, also where the trunk splits between
+# the PE and its gap. A register fed by two PEs keeps its nearest tap. On
+# release 1.2's stitched database this gave 5,602 hold buffers at this stage
+# against 2,883, because a receiver tap's leaf tree spans the PE and clocks
+# its two sides about 40 ps apart, and the new tap edges cut register paths
+# in every gap and column. STRIP_RECEIVER_TAPS limits the taps to named PEs
+# and sides (pe4:gap3), each tap taking the PE's receivers on that side only.
+set clock_tree [expr {[info exists ::env(STRIP_CLOCK_TREE)] ? $::env(STRIP_CLOCK_TREE) : "trunk"}]
+if {$clock_tree ni {trunk receivers}} {
+  utl::error FLW 22 "STRIP_CLOCK_TREE is trunk or receivers, not $clock_tree"
+}
+set receiver_pairs [expr {[info exists ::env(STRIP_RECEIVER_TAPS)] ? $::env(STRIP_RECEIVER_TAPS) : ""}]
+set receiver_taps {}
+if {$clock_tree eq "receivers"} {
+  set clock_net [[$block findBTerm clk] getNet]
+  for {set k 0} {$k < $strip_pe_count} {incr k} {
+    set box [[$block findInst u_pe$k] getBBox]
+    set low [expr {$k == 0 ? [$core xMin] : [[[$block findInst u_pe[expr {$k - 1}]] getBBox] xMax]}]
+    set high [expr {$k == $strip_pe_count - 1 ? [$core xMax] : [[[$block findInst u_pe[expr {$k + 1}]] getBBox] xMin]}]
+    set sides [list [expr {$k == 0 ? "west" : "gap[expr {$k - 1}]"}] [expr {$k == $strip_pe_count - 1 ? "east" : "gap$k"}]]
+    set outputs [lmap pin [get_pins u_pe$k/* -filter "direction == output"] {
+      expr {[string match scan_out* [get_name $pin]] ? [continue] : $pin}
+    }]
+    foreach path [find_timing_paths -through $outputs -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set clock_pin [$inst findITerm CLK]
+      lassign [$inst getLocation] x y
+      if {$clock_pin eq "NULL" || [$clock_pin getNet] ne $clock_net || $x < $low || $x > $high} {
+        continue
+      }
+      if {$receiver_pairs eq ""} {
+        set tap rx$k
+      } else {
+        set side [expr {$x < [$box xMin] ? [lindex $sides 0] : ($x > [$box xMax] ? [lindex $sides 1] : "")}]
+        if {"pe$k:$side" ni $receiver_pairs} {
+          continue
+        }
+        set tap rx${k}_$side
+      }
+      set name [$inst getName]
+      if {[info exists receiver_of($name)] && $receiver_of($name) ne $tap} {
+        set receiver_of($name) ""
+      } else {
+        set receiver_of($name) $tap
+      }
+    }
+    if {$receiver_pairs eq ""} {
+      set pin [[$block findInst u_pe$k] findITerm clk]
+      lassign [$pin getAvgXY] found x y
+      set region_x(rx$k) $x
+      lappend receiver_taps [list rx$k $x flops]
+      lappend companions(pe$k) rx$k
+      continue
+    }
+    foreach side $sides {
+      if {"pe$k:$side" in $receiver_pairs} {
+        set region_x(rx${k}_$side) $region_x($side)
+        lappend receiver_taps [list rx${k}_$side $region_x($side) flops]
+        lappend companions(pe$k) rx${k}_$side
+      }
+    }
+  }
+  if {$receiver_pairs ne "" && [llength $receiver_taps] != [llength $receiver_pairs]} {
+    utl::error FLW 25 "STRIP_RECEIVER_TAPS names a PE and side that do not meet: $receiver_pairs"
+  }
+  puts "receiver taps: [llength $receiver_taps], [llength [lsearch -all -not [lmap {name tap} [array get receiver_of] {set tap}] {}]] registers"
+}
 
 # Legal free site nearest a point, searched row by row. The north channel is
 # crowded along the PEs' edge, and the legalizer takes a trunk buffer tens of
@@ -135,7 +219,7 @@ proc new_net {name} {
 }
 
 set before [strip_snapshot]
-foreach tap $taps {
+foreach tap [concat $taps $receiver_taps] {
   lassign $tap name x kind
   set y [expr {$kind eq "pe" ? $pe_top + 1080 : $trunk_y}]
   set buffer [place_buffer [expr {$kind eq "pe" ? $pe_tap_master : $trunk_master}] clk_tap_$name $x $y]
@@ -152,6 +236,8 @@ foreach iterm [$clock_port_net getITerms] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} {
     set name [string map {u_ ""} [$inst getName]]
+  } elseif {[info exists receiver_of([$inst getName])] && $receiver_of([$inst getName]) ne ""} {
+    set name $receiver_of([$inst getName])
   } else {
     lassign [$iterm getAvgXY] found x y
     set name ""
@@ -174,7 +260,7 @@ foreach iterm [$clock_port_net getITerms] {
 # others, because its big clock pin makes it the slow branch at every corner.
 set trunk_count 0
 proc trunk {taps depth input} {
-  global trunk_master trunk_y trunk_count tap_buffer
+  global trunk_master trunk_y trunk_count tap_buffer companions
   set xs [lmap tap $taps {lindex $tap 1}]
   set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
   set buffer [place_buffer $trunk_master clk_trunk_$trunk_count $x $trunk_y]
@@ -192,6 +278,11 @@ proc trunk {taps depth input} {
     foreach tap $taps {
       if {[lindex $tap 2] eq "pe"} {
         [$tap_buffer([lindex $tap 0]) findITerm A] connect $net
+        if {[info exists companions([lindex $tap 0])]} {
+          foreach receivers $companions([lindex $tap 0]) {
+            [$tap_buffer($receivers) findITerm A] connect $net
+          }
+        }
       }
     }
     set taps [lmap tap $taps {expr {[lindex $tap 2] eq "pe" ? [continue] : $tap}}]
@@ -206,7 +297,7 @@ strip_legalize $before
 
 # Leaf trees under the register taps, and the hclk and tck trees
 set tree_nets [list hclk tck]
-foreach name $flop_taps {
+foreach name [concat $flop_taps [lmap tap $receiver_taps {lindex $tap 0}]] {
   lappend tree_nets [$tap_net($name) getName]
 }
 set before [strip_snapshot]
@@ -281,6 +372,36 @@ strip_legalize $before
 # registers, so the lead is 0. A lead of 10, 20 and 45 ps gave 1,467, 2,946
 # and 6,413 hold buffers at this stage, against 648.
 set pe_lead $::env(STRIP_PE_LEAD_PS)
+
+# PE tap delay
+# STRIP_PE_TAP_DELAY_PS puts a PE that far after the registers' target at
+# both corners, in place of the lead on the level. It takes one value, a
+# value for each corner (SS 31 FF 18), or such values for named PEs
+# (pe4 {SS 19 FF 13}), the others keeping the lead. A PE is then later than
+# its gaps by what the derate takes on the unshared clock of a path from its
+# outputs, and the paths into the PE give up the same.
+set pe_delay_setting [expr {[info exists ::env(STRIP_PE_TAP_DELAY_PS)] ? $::env(STRIP_PE_TAP_DELAY_PS) : ""}]
+if {[llength $pe_delay_setting] == 1 || [lindex $pe_delay_setting 0] in $corners} {
+  set every {}
+  for {set k 0} {$k < $strip_pe_count} {incr k} {
+    lappend every pe$k $pe_delay_setting
+  }
+  set pe_delay_setting $every
+}
+dict for {name values} $pe_delay_setting {
+  if {![regexp {^pe([0-9]+)$} $name -> k] || $k >= $strip_pe_count} {
+    utl::error FLW 24 "STRIP_PE_TAP_DELAY_PS names $name, which is no PE"
+  }
+  foreach corner $corners {
+    if {[llength $values] == 1} {
+      set pe_delay($name,$corner) $values
+    } elseif {[dict exists $values $corner]} {
+      set pe_delay($name,$corner) [dict get $values $corner]
+    } else {
+      utl::error FLW 23 "STRIP_PE_TAP_DELAY_PS gives $name no value for $corner"
+    }
+  }
+}
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -359,7 +480,7 @@ proc report_taps {table {output stdout}} {
 
 # Delay buffers ahead of a tap's buffer, listed from the trunk down
 set delay_count 0
-foreach tap $taps {
+foreach tap [concat $taps $receiver_taps] {
   set delay_buffers([lindex $tap 0]) {}
 }
 proc pad_tap {name count} {
@@ -425,21 +546,26 @@ for {set round 0} {$round < 3} {incr round} {
   puts [format "balance round %d: target %.1f ps at SS, %.1f at FF" $round $target(SS) $target(FF)]
 
   # Buffers to add and LVT ones among them, nearest the target at both
-  # corners for a register tap and pe_lead ahead of the level for a PE
+  # corners for a register tap and pe_lead ahead of the level for a PE, or
+  # nearest the target and the PE tap delay at both corners
   set changes 0
   set before [strip_snapshot]
   dict for {name row} $table {
     set is_pe [expr {[dict get $row count] == 0}]
     set buffers [llength $delay_buffers($name)]
     set fast [fast_count $name]
-    set reach [expr {max(0, int(ceil(($level - [average $row]) / $step_average)) + 2)}]
+    set delayed [info exists pe_delay($name,SS)]
+    set extra [expr {$delayed ? ($pe_delay($name,SS) + $pe_delay($name,FF)) / 2 : 0.0}]
+    set reach [expr {max(0, int(ceil(($level + $extra - [average $row]) / $step_average)) + 2)}]
     set best ""
     for {set added 0} {$added <= $reach} {incr added} {
       for {set fast_new 0} {$fast_new <= $buffers + $added} {incr fast_new} {
         foreach corner $corners {
           set time($corner) [expr {[dict get $row $corner] + $added * $step($corner) - ($fast_new - $fast) * $fine($corner)}]
         }
-        if {$is_pe} {
+        if {$delayed} {
+          set cost [expr {($time(SS) - $target(SS) - $pe_delay($name,SS)) ** 2 + ($time(FF) - $target(FF) - $pe_delay($name,FF)) ** 2}]
+        } elseif {$is_pe} {
           set cost [expr {abs($level - $pe_lead - ($time(SS) + $time(FF)) / 2)}]
         } else {
           set cost [expr {($time(SS) - $target(SS)) ** 2 + ($time(FF) - $target(FF)) ** 2}]
