@@ -202,7 +202,8 @@ Bits     Meaning
 Macro m: 0 is scratchpad bank 0 (west), 1 is scratchpad bank 1 (east), 2 is
 field SRAM 0 (lane 0) and 3 is field SRAM 1 (lane 1). A flag is set when any
 read of that macro gave a wrong bit, and is valid once done is set. A core
-reset clears the whole status, and a TAP reset clears only the request.
+reset clears the whole status, and a TAP reset (``trst_n``, or
+Test-Logic-Reset reached by ``tms``) clears only the request.
 
 Done, refused and the fail flags are cleared when the controller takes a
 request, so nothing of an earlier request is left in the status of a new one.

@@ -56,7 +56,7 @@ def bits(*numbers):
 
 
 # One command is a 128-bit word: operation in bits 127:120, a small argument (port,
-# transfer size and expected response, slot) in 119:112, an AHB address or a token
+# transfer size, expected response and a SEQ flag in bit 6, slot) in 119:112, an AHB address or a token
 # tag in 111:96, a write data word, cycle or count in 95:64, and in 63:0 either a
 # token's data or the expected read data (63:32) with its compare mask (31:0).
 class Script:
@@ -68,11 +68,12 @@ class Script:
         word |= ((d0 & MASK32) << 64) | (d1 & MASK64)
         self.records.append(word)
 
-    def write(self, addr, data, expect=OKAY, size=2):
-        self.add(OP_WRITE, (expect << 4) | size, addr, data)
+    def write(self, addr, data, expect=OKAY, size=2, seq=False):
+        self.add(OP_WRITE, (int(seq) << 6) | (expect << 4) | size, addr, data)
 
-    def read(self, addr, expected=0, mask=MASK32, expect=OKAY, size=2):
-        self.add(OP_READ, (expect << 4) | size, addr, 0, ((expected & mask) << 32) | mask)
+    def read(self, addr, expected=0, mask=MASK32, expect=OKAY, size=2, seq=False):
+        self.add(OP_READ, (int(seq) << 6) | (expect << 4) | size, addr, 0,
+                 ((expected & mask) << 32) | mask)
 
     def wait(self, cycles):
         self.add(OP_WAIT, 0, 0, cycles)
@@ -879,17 +880,17 @@ class AhbScript:
         self.script = Script()
         self.model = ConfigModel()
 
-    def write(self, addr, data, size=2):
+    def write(self, addr, data, size=2, seq=False):
         response, _ = self.model.access(True, addr, data, size)
-        self.script.write(addr, data, response, size)
+        self.script.write(addr, data, response, size, seq)
         return response
 
-    def read(self, addr, size=2):
+    def read(self, addr, size=2, seq=False):
         response, value = self.model.access(False, addr, 0, size)
         if value is None:
-            self.script.read(addr, 0, 0, response, size)
+            self.script.read(addr, 0, 0, response, size, seq)
         else:
-            self.script.read(addr, value, MASK32, response, size)
+            self.script.read(addr, value, MASK32, response, size, seq)
         return response
 
 
@@ -1068,6 +1069,16 @@ def ahb(path, seed=5):
     for word in (62, 60, 61):
         bus.read(spad_addr(1, word, 1))
         bus.read(spad_addr(1, word, 0))
+    # SEQ beats of an incrementing burst, each handled alone, among them an ERROR
+    bus.write(spad_addr(1, 59, 0), rng.getrandbits(32))
+    bus.write(spad_addr(1, 59, 1), rng.getrandbits(32), seq=True)
+    bus.read(spad_addr(1, 59, 0))
+    bus.read(spad_addr(1, 59, 1), seq=True)
+    bus.read(spad_addr(1, 59, 1) + 4, seq=True)
+    bus.read(pe_base(1) + CTRL)
+    bus.read(pe_base(1) + STATUS, seq=True)
+    bus.write(pe_base(1) + 0x1C40, 1, seq=True)
+    bus.read(spad_addr(1, 59, 0), 1, seq=True)
     for pe in (7, 1, 6, 2):
         bus.read(pe_base(pe) + STATUS)
     bus.write(pe_base(1) + 0x1900, 5)

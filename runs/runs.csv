@@ -52,3 +52,6 @@ signoff_3,strip,signoff,30.0,0,2.7,0,0,2608.2,17838,closing run 3: released stri
 signoff_3,strip_eco1,signoff,25.2,0,2.1,0,0,2617.5,17974,closing run 3: ECO 1 on the strip built there; SIGNOFF PASS (31 passed; frozen 7 of 7; record 19 of 19); netlist and ECO reports equal strip_eco1's; own checks pass; 3 h 26 min to the ECO's own checks and flat timing
 signoff_3,strip_eco1,flat,25.7,0,1.7,,,,,every mode through every PE copy on the ECO'd strip; FF hold +1.7 ps on mem_rx1_data[12]; PE boundary +3.7 ps at FF; flat_summary PASS
 release_1_2,strip_eco1,release,25.2,0,2.1,0,0,2617.5,17974,signoff run --release on signoff_3's databases: pe PASS and strip_eco1 PASS; views from signoff_3
+fn_strip_base,strip,function,,,,,,,,signoff --only lock design bench coverage mutants on the sources with ECO 1 merged: pass; lines 592/600 branches 325/343 mutants 30/30 control 19/20 (survivor 101)
+bench_1,pe,function,,,,,,,,signoff --only lock design bench coverage mutants gatesim on the completed bench: pass; lines 240/240 branches 139/139 mutants 30/30 control 20/20; gatesim 24/24 on release 1.2's netlists
+bench_1,strip,function,,,,,,,,signoff --only lock design bench coverage mutants gatesim on the completed bench: pass; lines 600/600 branches 343/343 mutants 30/30 control 19/20 (survivor 101 unreachable: doc/verification.rst); gatesim 24/24 on release 1.2's netlists

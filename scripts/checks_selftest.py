@@ -18,6 +18,7 @@ EDITS = [
     ("skipped_flop", "scan_shift_pe_skipped_flop.sed", "tests/cases/scan_shift_pe_small.v"),
     ("unreset_valid", "x_after_reset_unreset_valid.sed", "rtl/stream_tx_adapter.v"),
     ("stuck_bit", "mbist_stuck_bit.sed", "tb/models/fakeram_32x46.v"),
+    ("no_status_words", "mbist_no_status_words.sed", "rtl/config_bridge.v"),
     ("no_lockup", "chain_map_strip_no_lockup.sed", "tests/cases/chain_map_strip_small.v"),
     ("lef_no_power", "handoff_lef_no_power.sed", "tests/cases/handoff_lef_small.lef"),
     ("lef_ground_low", "handoff_lef_ground_low.sed", "tests/cases/handoff_lef_small.lef"),
@@ -38,6 +39,9 @@ VIEW_OUT = str(BUILD / "timing_view.lib")
 FLAT_SUMMARY = [sys.executable, "scripts/flat_summary.py"]
 IR = [sys.executable, "scripts/ir_hierarchy.py", "--pe", f"{CASES_DIR}/ir_hierarchy_pe.json"]
 CHAIN_MAP = [sys.executable, "scripts/chain_map.py"]
+HOLD = OPENROAD + ["scripts/hold_buffers.py", "--out", str(BUILD / "hold_buffers")]
+HOLD_BEFORE = f"{CASES_DIR}/hold_buffers_before.def"
+HOLD_DANGLING = f"{CASES_DIR}/hold_buffers_dangling.def"
 SMALL_STRIP = ["--pe-chains", f"{CASES_DIR}/scan_shift_pe_small.map", "--pe-netlist", f"{CASES_DIR}/scan_shift_pe_small.v",
                "--chains", f"{CASES_DIR}/chain_map_strip_small.chains"]
 MARKERS = [sys.executable, "scripts/drc_markers_summary.py"]
@@ -78,8 +82,8 @@ CASES = [
      "FAIL 16 of 32 macros fail or read unknown: PE0 macro 2, PE0 macro 3"),
     ("mbist, time-out", [sys.executable, "scripts/mbist_netlist_sim.py", "--timeout", "2"], 1,
      "ran past 2 s"),
-    ("mbist, AHB status words on the released RTL",
-     [sys.executable, "scripts/mbist_netlist_sim.py", "--rtl", "rtl", "--ahb-status"], 1,
+    ("mbist, AHB status words answered by nothing",
+     [sys.executable, "scripts/mbist_netlist_sim.py", "--rtl", "{no_status_words_folder}", "rtl", "--ahb-status"], 1,
      "FAIL AHB read of MBIST_STATUS at 0x1820 gets ERROR"),
     ("count cells, good PE", COUNT + ["--pe", f"{CASES_DIR}/count_cells_pe_small.def", "--pe-chains",
                                       f"{CASES_DIR}/scan_shift_pe_small.map"], 0,
@@ -179,6 +183,12 @@ CASES = [
     ("hand-off LEF, no supply pins", LEF + ["{lef_no_power}", "strip", "M9"], 1, "no PIN VDD; no PIN VSS"),
     ("hand-off LEF, ground pin as a signal on M6", LEF + ["{lef_ground_low}", "strip", "M9"], 1,
      "PIN VSS has USE SIGNAL, not GROUND; PIN VSS has no shape on M9 (only M6)"),
+    ("hold buffers, a buffer that drives nothing",
+     HOLD + ["--stage", "cts", HOLD_BEFORE, HOLD_DANGLING, "--final", HOLD_DANGLING], 1,
+     "hold_buffers: FAIL hold buffer u_gap0/hold1 drives nothing"),
+    ("hold buffers, a buffer that no stage added",
+     HOLD + ["--stage", "cts", HOLD_BEFORE, HOLD_BEFORE, "--final", HOLD_DANGLING], 1,
+     "come from no stage: u_gap0/hold1"),
     ("early arcs, two arcs between the same pins in sta", ["sta", "-no_init", "-exit", f"{CASES_DIR}/parallel_arcs.tcl"], 0,
      "ok   clk to out, min: 60.00 ps, expected 60.00"),
     ("early arcs, good view", EARLY_ARCS + VIEW + [VIEW_OUT], 0,
@@ -379,7 +389,7 @@ def main():
                 f"{CASES_DIR}/parallel_arcs.tcl", "scripts/check_gds_hierarchy.py",
                 "scripts/chain_map.py", "scripts/flat_summary.py", "scripts/ir_hierarchy.py",
                 "flow/handoff/inline_sdc.py", "flow/handoff/check_lef.py", "scripts/drc_markers_summary.py",
-                "scripts/port_slack_table.py"} & set(command):
+                "scripts/port_slack_table.py", "scripts/hold_buffers.py"} & set(command):
             command += ["--build", str(BUILD / f"case{index}")]
         try:
             result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT, timeout=600)

@@ -245,6 +245,40 @@ module strip_tb;
     always @(negedge tck)
         tdo_pin <= tdo;
 
+    // Every stream, link, AHB and TAP output comes from a flop of its own clock, so it
+    // changes only at a rising edge of that clock (tdo also when trst_n falls)
+    real clk_rise_time;
+    real hclk_rise_time;
+    real tck_edge_time;
+    reg  outputs_checked;
+
+    always @(posedge clk)
+        clk_rise_time = $realtime;
+
+    always @(posedge hclk)
+        hclk_rise_time = $realtime;
+
+    always @(posedge tck or negedge trst_n)
+        tck_edge_time = $realtime;
+
+    always @(tx_valid or tx_data or rx_flow or rx_up or tx_sender_up)
+        if (outputs_checked && !stopping && $realtime != clk_rise_time) begin
+            $display("BENCH FAIL a stream or link output changes at %0.3f ns, off the rising edge of clk", $realtime);
+            finish_fail;
+        end
+
+    always @(ahb_hreadyout or ahb_hresp or ahb_hrdata)
+        if (outputs_checked && !stopping && $realtime != hclk_rise_time) begin
+            $display("BENCH FAIL an AHB output changes at %0.3f ns, off the rising edge of hclk", $realtime);
+            finish_fail;
+        end
+
+    always @(tdo)
+        if (outputs_checked && !stopping && $realtime != tck_edge_time) begin
+            $display("BENCH FAIL tdo changes at %0.3f ns, off the rising edge of tck", $realtime);
+            finish_fail;
+        end
+
     // Token lists of the agents
     reg [63:0] rx_list_data [0:8*MAX_TOKENS-1];
     reg [1:0]  rx_list_tag [0:8*MAX_TOKENS-1];
@@ -255,6 +289,8 @@ module strip_tb;
     reg [31:0] tx_list_delay [0:8*MAX_TOKENS-1];
     integer rx_count [0:7];
     integer rx_position [0:7];
+    // Tokens from this position on may not be lost, even where tx_lossy allows it
+    integer loss_floor [0:7];
     integer rx_sent_expected [0:7];
     integer tx_count [0:7];
     integer tx_position [0:7];
@@ -285,6 +321,12 @@ module strip_tb;
     reg [63:0] receiver_ready_at [0:15];
     reg [63:0] receiver_last_dequeue [0:7];
     reg [7:0] pattern_phase;
+    // Cycles for which each far end has held its up bit low. The strip registers an up
+    // bit on entry and its link outputs on the way out, so from the third cycle on it
+    // may neither send to a far receiver that is down nor return a credit to a far
+    // sender that is down.
+    integer receiver_down [0:7];
+    integer sender_down [0:7];
 
     integer p;
     integer k;
@@ -299,6 +341,23 @@ module strip_tb;
         input [31:0] value;
         begin
             next_lfsr = {value[30:0], value[31] ^ value[21] ^ value[1] ^ value[0]};
+        end
+    endfunction
+
+    // Stream source of each sink, by the lane segments of the forwarding pools
+    function integer source_of;
+        input integer port;
+        begin
+            case (port)
+                0: source_of = 2;
+                1: source_of = 5;
+                2: source_of = 0;
+                3: source_of = 6;
+                4: source_of = 1;
+                5: source_of = 7;
+                6: source_of = 4;
+                default: source_of = 3;
+            endcase
         end
     endfunction
 
@@ -317,9 +376,12 @@ module strip_tb;
                                  port, tx_position[port], value[63:0], value[65:64], relative, tx_list_stamp[ck]);
                         finish_fail;
                     end
-                end else if (tx_lossy[port]) begin
+                end else if (tx_lossy[port] && tx_position[port] < loss_floor[port]) begin
                     tx_lost[port] = tx_lost[port] + 1;
                 end else begin
+                    if (tx_lossy[port])
+                        $display("BENCH FAIL port %0d loses token %0d, which the strip took after the core reset",
+                                 port, tx_position[port]);
                     $display("BENCH FAIL port %0d token %0d is %h tag %0d at cycle %0d, model says %h tag %0d at %0d",
                              port, tx_position[port], value[63:0], value[65:64], relative,
                              tx_list_data[ck], tx_list_tag[ck], tx_list_stamp[ck]);
@@ -371,7 +433,14 @@ module strip_tb;
             if (sender_reset[ap]) begin
                 rx_sender_up[ap] = 1'b0;
                 sender_credits[ap] = 0;
+                sender_down[ap] = sender_down[ap] + 1;
+                if (sender_down[ap] >= 3 && rx_flow[ap]) begin
+                    $display("BENCH FAIL rx port %0d returns a credit %0d cycles after its far sender went down",
+                             ap, sender_down[ap] - 1);
+                    finish_fail;
+                end
             end else begin
+                sender_down[ap] = 0;
                 rx_sender_up[ap] = 1'b1;
                 if (!rx_up[ap]) begin
                     sender_credits[ap] = 0;
@@ -412,7 +481,14 @@ module strip_tb;
                 tx_up[ap] = 1'b0;
                 receiver_owed[ap] = 2;
                 receiver_occupancy[ap] = 0;
+                receiver_down[ap] = receiver_down[ap] + 1;
+                if (receiver_down[ap] >= 3 && tx_valid[ap]) begin
+                    $display("BENCH FAIL tx port %0d sends %0d cycles after its far receiver went down",
+                             ap, receiver_down[ap] - 1);
+                    finish_fail;
+                end
             end else begin
+                receiver_down[ap] = 0;
                 tx_up[ap] = 1'b1;
                 if (tx_sender_up[ap] && receiver_owed[ap] > 0) begin
                     tx_flow[ap] = 1'b1;
@@ -460,6 +536,7 @@ module strip_tb;
                 tx_received[p] = 0;
                 tx_lost[p] = 0;
                 tx_delay_count[p] = 0;
+                loss_floor[p] = MAX_TOKENS;
             end
         end
     endtask
@@ -468,6 +545,8 @@ module strip_tb;
     reg ahb_last_error_first;
     // Set to present the next address phase at once, in the current hclk low phase
     reg ahb_now;
+    // Set to send the next transfer as SEQ, a beat of an incrementing burst
+    reg ahb_seq;
     // With ahb_pipeline set, a transfer that follows another at once puts its address
     // phase in the last cycle of the other's data phase
     reg ahb_pipeline;
@@ -489,11 +568,11 @@ module strip_tb;
             else if (!(ahb_pipeline && $realtime == ahb_end_time))
                 @(negedge hclk);
             ahb_hsel = 1'b1;
-            ahb_htrans = 2'b10;
+            ahb_htrans = ahb_seq ? 2'b11 : 2'b10;
             ahb_haddr = addr;
             ahb_hwrite = write;
             ahb_hsize = size;
-            ahb_hburst = 3'b000;
+            ahb_hburst = ahb_seq ? 3'b001 : 3'b000;
             ahb_hprot = 4'b0011;
             while (!ahb_hready)
                 @(negedge hclk);
@@ -705,8 +784,16 @@ module strip_tb;
                 d1 = word[63:0];
                 case (op)
                     OP_END, OP_RETURN: done = 1'b1;
-                    OP_WRITE: ahb_check(1'b1, addr, d0, a[2:0], a[5:4], 32'h0, 32'h0);
-                    OP_READ: ahb_check(1'b0, addr, 32'h0, a[2:0], a[5:4], d1[63:32], d1[31:0]);
+                    OP_WRITE: begin
+                        ahb_seq = a[6];
+                        ahb_check(1'b1, addr, d0, a[2:0], a[5:4], 32'h0, 32'h0);
+                        ahb_seq = 1'b0;
+                    end
+                    OP_READ: begin
+                        ahb_seq = a[6];
+                        ahb_check(1'b0, addr, 32'h0, a[2:0], a[5:4], d1[63:32], d1[31:0]);
+                        ahb_seq = 1'b0;
+                    end
                     OP_WAIT: repeat (d0) @(negedge clk);
                     OP_CORE_RESET: core_reset(d0);
                     OP_RX: begin
@@ -843,6 +930,54 @@ module strip_tb;
         end
     endtask
 
+    // Steps from Run-Test/Idle with tms and tdi given bit by bit, LSB first; tdo_bits
+    // holds what the host samples before each rising edge
+    task tap_walk;
+        input [63:0] tms_bits;
+        input [63:0] tdi_bits;
+        input integer steps;
+        output [63:0] tdo_bits;
+        reg bit_out;
+        integer n;
+        begin
+            tdo_bits = 64'h0;
+            for (n = 0; n < steps; n = n + 1) begin
+                tap_step(tms_bits[n], tdi_bits[n], bit_out);
+                tdo_bits[n] = bit_out;
+            end
+        end
+    endtask
+
+    // Loads an instruction, captures its register and shifts eight bits more than its
+    // length, which must then come out of tdo. The last bit shifted into a one-bit
+    // register is 0, so that MBIST_CTRL is left with the request clear.
+    task check_register;
+        input [3:0] code;
+        input [34:0] captured;
+        integer length;
+        reg [63:0] value;
+        begin
+            length = code == IR_IDCODE ? 32 : code == IR_MBIST_STATUS ? 35 : 1;
+            tap_shift_ir(code, ir_captured);
+            tap_shift_dr(64'h96, length + 8, value);
+            if ((value & ((64'h1 << length) - 1)) != {29'h0, captured}
+                || ((value >> length) & 64'hFF) != 64'h96) begin
+                $display("BENCH FAIL instruction %b: %0d bits shifted give %h, expected %h captured in %0d bits and then 96",
+                         code, length + 8, value, captured, length);
+                note_fail;
+            end
+        end
+    endtask
+
+    task check_tdo_low;
+        begin
+            if (tdo !== 1'b0) begin
+                $display("BENCH FAIL tdo is %b while trst_n is low", tdo);
+                note_fail;
+            end
+        end
+    endtask
+
     task check_idcode;
         reg [63:0] value;
         begin
@@ -968,6 +1103,82 @@ module strip_tb;
         end
     endtask
 
+    // Strip outputs while the core is in reset
+    task check_ports_in_reset;
+        begin
+            if (rx_flow[1:0] != 2'b00 || tx_valid[1:0] != 2'b00) begin
+                $display("BENCH FAIL stream ports ready %b valid %b during the core reset",
+                         rx_flow[1:0], tx_valid[1:0]);
+                finish_fail;
+            end
+            if (rx_up[7:2] != 6'h0 || tx_sender_up[7:2] != 6'h0 || tx_valid[7:2] != 6'h0 || rx_flow[7:2] != 6'h0) begin
+                $display("BENCH FAIL link ports up %b sender up %b valid %b credit %b during the core reset",
+                         rx_up[7:2], tx_sender_up[7:2], tx_valid[7:2], rx_flow[7:2]);
+                finish_fail;
+            end
+        end
+    endtask
+
+    // The whole strip enters and leaves the core reset in one cycle, so every up bit
+    // that it drives changes in the same cycle
+    task watch_up_bits;
+        input target;
+        integer n;
+        reg split;
+        begin
+            n = 0;
+            split = 1'b0;
+            while ({rx_up[7:2], tx_sender_up[7:2]} != {12{target}}) begin
+                if (!split && {rx_up[7:2], tx_sender_up[7:2]} != {12{~target}}) begin
+                    $display("BENCH FAIL the link up bits go %0s in different cycles: up %b sender up %b",
+                             target ? "high" : "low", rx_up[7:2], tx_sender_up[7:2]);
+                    note_fail;
+                    split = 1'b1;
+                end
+                n = n + 1;
+                if (n > 200) begin
+                    $display("BENCH FAIL the link up bits are not all %b 200 cycles into the core reset change", target);
+                    finish_fail;
+                end
+                @(negedge clk);
+            end
+        end
+    endtask
+
+    // First access after rst_n rises, at the first hclk edge: ERROR while the core is
+    // still in reset, then the expected data
+    task first_read_after_reset;
+        input [15:0] addr;
+        input [31:0] expected;
+        integer n;
+        begin
+            @(negedge hclk);
+            ahb_now = 1'b1;
+            response = 1'b1;
+            n = 0;
+            while (response) begin
+                ahb_transfer(1'b0, addr, 32'h0, 3'd2, response, rdata);
+                n = n + 1;
+                if (n > 50) begin
+                    $display("BENCH FAIL AHB gives ERROR long after the core reset");
+                    finish_fail;
+                end
+            end
+            if (rdata != expected) begin
+                $display("BENCH FAIL the first read of %h after the core reset gives %h, expected %h", addr, rdata, expected);
+                note_fail;
+            end
+        end
+    endtask
+
+    task start_case;
+        input integer number;
+        begin
+            case_number = number;
+            $display("%0s case %0d at core cycle %0d", test_name, number, cycle);
+        end
+    endtask
+
     // Runs
     integer pe;
     reg [31:0] cycles_read;
@@ -1046,13 +1257,13 @@ module strip_tb;
             repeat (250) @(negedge clk);
 
             // Census of two strip senders mid-stream
-            case_number = 1;
+            start_case(1);
             census_receiver(2);
             census_receiver(6);
 
             // Far receiver reset on south_tx1 with two tokens held, then a census of that link
             // The two held tokens have left the strip, so the strip itself loses nothing.
-            case_number = 2;
+            start_case(2);
             receiver_hold[5] = 1'b1;
             repeat (60) @(negedge clk);
             if (receiver_occupancy[5] != 2) begin
@@ -1071,9 +1282,26 @@ module strip_tb;
             receiver_reset[3] = 1'b0;
             census_receiver(3);
 
+            // Far receiver reset on south_tx0 while the strip holds both credits. Tokens
+            // reach PE0 again while the receiver is down, so the strip must send nothing,
+            // hold its counter at zero and then take only the two new credits.
+            rx_enable[1] = 1'b0;
+            n = 0;
+            while ((receiver_occupancy[4] != 0 || receiver_owed[4] != 0 || tx_valid[4]) && n < 400) begin
+                @(negedge clk);
+                n = n + 1;
+            end
+            repeat (20) @(negedge clk);
+            receiver_reset[4] = 1'b1;
+            repeat (2) @(negedge clk);
+            rx_enable[1] = 1'b1;
+            repeat (20) @(negedge clk);
+            receiver_reset[4] = 1'b0;
+            census_receiver(4);
+
             // Far sender reset on east_rx0 while it holds both credits, so the strip's queue
             // is empty; the strip must return both once the sender is back
-            case_number = 3;
+            start_case(3);
             rx_enable[2] = 1'b0;
             n = 0;
             while (sender_credits[2] != 2 && n < 400) begin
@@ -1096,7 +1324,7 @@ module strip_tb;
             repeat (12) @(negedge clk);
             sender_reset[6] = 1'b0;
 
-            case_number = 4;
+            start_case(4);
             wait_streams_done(30000);
             census_senders;
             for (p = 0; p < 8; p = p + 1) begin
@@ -1110,10 +1338,68 @@ module strip_tb;
 
     task run_resets;
         integer n;
+        integer point;
+        reg [1:0] cut_answers;
         reg [31:0] first_write_response;
         begin
             script_load({CASES, "/resets.hex"});
             script_run;
+
+            // AHB reset alone with the strip idle, for the shortest time allowed. The core
+            // side keeps the low beat held for PE1's scratchpad word 9, and the first
+            // transfer, at the third hclk edge after hresetn rises, completes the word.
+            start_case(1);
+            ahb_write_okay(16'h2000 + 16'h0048, 32'h5A5A0001);
+            @(negedge hclk);
+            hresetn = 1'b0;
+            repeat (5) @(negedge hclk);
+            hresetn = 1'b1;
+            repeat (2) @(negedge hclk);
+            ahb_now = 1'b1;
+            ahb_transfer(1'b1, 16'h2000 + 16'h004C, 32'h5A5A0002, 3'd2, response, rdata);
+            if (response) begin
+                $display("BENCH FAIL the high beat at the third hclk edge after an idle AHB reset gets ERROR; the held low beat is lost");
+                note_fail;
+            end
+            ahb_check(1'b0, 16'h2000 + 16'h0048, 32'h0, 3'd2, RESP_OKAY, 32'h5A5A0001, 32'hFFFFFFFF);
+            ahb_check(1'b0, 16'h2000 + 16'h004C, 32'h0, 3'd2, RESP_OKAY, 32'h5A5A0002, 32'hFFFFFFFF);
+
+            // Core reset alone with the strip idle, for the shortest time allowed. Every
+            // source offers tokens from the cycle in which rst_n rises, and the first AHB
+            // access comes at the first hclk edge after it. The reset empties the
+            // write-assembly register and keeps the pools and scratchpads, and every token
+            // that the strip takes after it must come out.
+            start_case(2);
+            ahb_write_okay(16'h0000 + 16'h0028, 32'hBAD00001);
+            @(negedge clk);
+            rst_n = 1'b0;
+            for (n = 1; n <= 8; n = n + 1) begin
+                if (n >= 6)
+                    check_ports_in_reset;
+                if (n < 8)
+                    @(negedge clk);
+            end
+            @(negedge clk);
+            rst_n = 1'b1;
+            t0 = cycle;
+            tx_check = 8'hFF;
+            rx_enable = 8'hFF;
+            fork
+                watch_up_bits(1'b1);
+                first_read_after_reset(16'h0000 + 16'h1804, 32'h1);
+            join
+            ahb_check(1'b1, 16'h0000 + 16'h002C, 32'hBAD00002, 3'd2, RESP_ERROR, 32'h0, 32'h0);
+            ahb_check(1'b0, 16'h0000 + 16'h0028, 32'h0, 3'd2, RESP_OKAY, 32'h00001111, 32'hFFFFFFFF);
+            ahb_check(1'b0, 16'h0000 + 16'h002C, 32'h0, 3'd2, RESP_OKAY, 32'h00002222, 32'hFFFFFFFF);
+            repeat (40) @(negedge clk);
+            for (p = 0; p < 8; p = p + 1) begin
+                if (rx_position[p] == 0) begin
+                    $display("BENCH FAIL rx port %0d takes no token in the first 40 cycles after the idle core reset", p);
+                    note_fail;
+                end
+            end
+            rx_enable = 8'h00;
+
             source_pattern[0] = 1;
             source_pattern[1] = 1;
             sink_pattern[0] = 1;
@@ -1126,7 +1412,7 @@ module strip_tb;
             repeat (150) @(negedge clk);
 
             // AHB reset while a read of PE7 waits on the core side
-            case_number = 1;
+            start_case(3);
             check_mid_traffic;
             @(negedge hclk);
             ahb_hsel = 1'b1;
@@ -1188,7 +1474,7 @@ module strip_tb;
             ahb_check(1'b0, 16'h6000 + 16'h1800, 32'h0, 3'd2, RESP_OKAY, 32'h1, 32'hFFFFFFFF);
 
             // TAP reset with tck stopped in the middle of a scan
-            case_number = 2;
+            start_case(4);
             check_mid_traffic;
             tap_reset_by_tms;
             tap_step(1'b1, 1'b0, response);
@@ -1199,6 +1485,7 @@ module strip_tb;
             #(TCK_HALF * 3.0);
             trst_n = 1'b0;
             #(TCK_HALF * 2.0);
+            check_tdo_low;
             trst_n = 1'b1;
             #(TCK_HALF);
             // The TAP stays in Test-Logic-Reset for the first two edges whatever tms is, so
@@ -1216,8 +1503,10 @@ module strip_tb;
             ahb_check(1'b0, 16'hE000 + 16'h1800, 32'h0, 3'd2, RESP_OKAY, 32'h3, 32'hFFFFFFFF);
             repeat (100) @(negedge clk);
 
-            // Core reset alone in mid-traffic, while a read of PE7 waits on the core side
-            case_number = 3;
+            // Core reset alone in mid-traffic, while a read of PE7 waits on the core side.
+            // Tokens in the strip when it falls may be lost, but none that the strip takes
+            // after it rises.
+            start_case(5);
             tx_lossy = 8'hFF;
             check_mid_traffic;
             access_done = 1'b0;
@@ -1225,6 +1514,11 @@ module strip_tb;
                 begin
                     ahb_transfer(1'b0, 16'hE000 + 16'h1808, 32'h0, 3'd2, response, rdata);
                     access_done = 1'b1;
+                end
+                begin
+                    repeat (3) @(negedge hclk);
+                    @(negedge clk);
+                    watch_up_bits(1'b0);
                 end
                 begin
                     repeat (3) @(negedge hclk);
@@ -1251,22 +1545,18 @@ module strip_tb;
             join
             repeat (6) @(negedge clk);
             for (n = 0; n < 40; n = n + 1) begin
-                if (rx_flow[1:0] != 2'b00 || tx_valid[1:0] != 2'b00) begin
-                    $display("BENCH FAIL stream ports ready %b valid %b during the core reset",
-                             rx_flow[1:0], tx_valid[1:0]);
-                    finish_fail;
-                end
-                if (rx_up[7:2] != 6'h0 || tx_sender_up[7:2] != 6'h0 || tx_valid[7:2] != 6'h0) begin
-                    $display("BENCH FAIL link ports up %b sender up %b valid %b during the core reset",
-                             rx_up[7:2], tx_sender_up[7:2], tx_valid[7:2]);
-                    finish_fail;
-                end
+                check_ports_in_reset;
                 @(negedge clk);
             end
             ahb_check(1'b0, 16'h2000 + 16'h1800, 32'h0, 3'd2, RESP_ERROR, 32'h0, 32'h0);
             ahb_check(1'b1, 16'h2000 + 16'h1800, 32'h1, 3'd2, RESP_ERROR, 32'h0, 32'h0);
             @(negedge hclk);
             rst_n = 1'b1;
+            for (p = 0; p < 8; p = p + 1)
+                loss_floor[p] = rx_position[source_of(p)];
+            fork
+                watch_up_bits(1'b1);
+            join_none
             // first access after the reset: ERROR while the core is still in reset, else taken
             ahb_now = 1'b1;
             ahb_transfer(1'b1, 16'h2000 + 16'h1800, 32'h1, 3'd2, response, rdata);
@@ -1290,6 +1580,7 @@ module strip_tb;
             for (pe = 0; pe < 8; pe = pe + 1) begin
                 ahb_check(1'b0, 16'h2000 * pe + 16'h1800, 32'h0, 3'd2, RESP_OKAY, 32'h0, 32'hFFFFFFFF);
                 ahb_check(1'b0, 16'h2000 * pe + 16'h1804, 32'h0, 3'd2, RESP_OKAY, 32'h1, 32'hFFFFFFFF);
+                ahb_check(1'b0, 16'h2000 * pe + 16'h1808, 32'h0, 3'd2, RESP_OKAY, 32'h0, 32'hFFFFFFFF);
                 ahb_check(1'b0, 16'h2000 * pe + 16'h180C, 32'h0, 3'd2, RESP_OKAY, 32'h0, 32'hFFFFFFFF);
                 ahb_check(1'b0, 16'h2000 * pe + 16'h1810, 32'h0, 3'd2, RESP_OKAY, 32'h0, 32'hFFFFFFFF);
             end
@@ -1301,9 +1592,73 @@ module strip_tb;
             census_receiver(2);
             census_receiver(4);
 
-            case_number = 4;
+            start_case(6);
             wait_streams_done(30000);
             census_senders;
+            for (p = 0; p < 8; p = p + 1)
+                $display("port %0d: %0d tokens lost in the core reset, %0d received", p, tx_lost[p], tx_received[p]);
+
+            // Core resets at twelve points of a read of PE7's scratchpad, and AHB resets at
+            // twelve points of another. The read gets ERROR or its own data, and the first
+            // read after the reset, of PE0, gets PE0's data and never the old answer.
+            start_case(7);
+            set_run_all(0);
+            cut_answers = 2'b00;
+            for (point = 0; point < 12; point = point + 1) begin
+                fork
+                    ahb_transfer(1'b0, 16'hE028, 32'h0, 3'd2, response, rdata);
+                    begin
+                        #(2.0 + 3.5 * point);
+                        rst_n = 1'b0;
+                        repeat (8) @(negedge clk);
+                        rst_n = 1'b1;
+                    end
+                join
+                $display("a read of PE7 met by a core reset %0.1f ns into it gets %0s", 2.0 + 3.5 * point,
+                         response ? "ERROR" : "OKAY");
+                cut_answers[response] = 1'b1;
+                if (!response && rdata != 32'h77770000) begin
+                    $display("BENCH FAIL a read of PE7 cut by a core reset at %0.1f ns gives OKAY %h, expected 77770000",
+                             2.0 + 3.5 * point, rdata);
+                    note_fail;
+                end
+                while (!rst_n)
+                    @(negedge clk);
+                first_read_after_reset(16'h0028, 32'h00001111);
+            end
+            if (cut_answers != 2'b11) begin
+                $display("BENCH FAIL the core resets do not meet the read both before and after its answer");
+                note_fail;
+            end
+            // a second core reset at eight points of the bridge's recovery from the first
+            for (point = 0; point < 8; point = point + 1) begin
+                rst_n = 1'b0;
+                repeat (8) @(negedge clk);
+                rst_n = 1'b1;
+                #(2.0 + 4.0 * point);
+                rst_n = 1'b0;
+                repeat (8) @(negedge clk);
+                rst_n = 1'b1;
+                first_read_after_reset(16'h0028, 32'h00001111);
+            end
+
+            start_case(8);
+            for (point = 0; point < 12; point = point + 1) begin
+                fork
+                    ahb_transfer(1'b0, 16'hE028, 32'h0, 3'd2, response, rdata);
+                    begin
+                        #(2.0 + 3.5 * point);
+                        hresetn = 1'b0;
+                        repeat (5) @(negedge hclk);
+                        hresetn = 1'b1;
+                    end
+                join
+                while (!hresetn)
+                    @(negedge hclk);
+                repeat (2) @(negedge hclk);
+                ahb_now = 1'b1;
+                ahb_check(1'b0, 16'h0028, 32'h0, 3'd2, RESP_OKAY, 32'h00001111, 32'hFFFFFFFF);
+            end
         end
     endtask
 
@@ -1465,7 +1820,7 @@ module strip_tb;
     task run_mbist;
         begin
             // IDCODE after the power-up reset, then the IR capture and BYPASS
-            case_number = 1;
+            start_case(1);
             tap_step(1'b1, 1'b0, response);
             tap_step(1'b1, 1'b0, response);
             tap_step(1'b0, 1'b0, response);
@@ -1489,8 +1844,38 @@ module strip_tb;
             tap_shift_ir(IR_IDCODE, ir_captured);
             check_idcode;
 
+            // Every instruction code selects a register of its own length, captured as the
+            // TAP instructions give it; the MBIST request is left at 0
+            for (k = 0; k < 16; k = k + 1)
+                check_register(k[3:0], k == IR_IDCODE ? {3'b000, IDCODE} : 35'h0);
+
+            // Pause-IR and Pause-DR on the way in and out of both shifts, and a Capture-DR
+            // that goes straight to Update-DR
+            tap_walk(64'h684B, {60'h0, IR_IDCODE, 8'h0}, 16, dr_value);
+            if (dr_value[11:8] != 4'b0101) begin
+                $display("BENCH FAIL Shift-IR through Pause-IR captures %b, expected 0101", dr_value[11:8]);
+                note_fail;
+            end
+            tap_walk(64'h1A00_0140_0025, 64'h0, 46, dr_value);
+            if ({dr_value[41:26], dr_value[22:7]} != IDCODE) begin
+                $display("BENCH FAIL IDCODE read through Pause-DR gives %h", {dr_value[41:26], dr_value[22:7]});
+                note_fail;
+            end
+            tap_shift_ir(IR_MBIST_CTRL, ir_captured);
+            tap_walk(64'hD, 64'h0, 5, dr_value);
+            check_register(IR_MBIST_CTRL, 35'h0);
+
+            // Five tck cycles with tms high reach Test-Logic-Reset and select IDCODE
+            tap_shift_ir(IR_BYPASS, ir_captured);
+            tap_reset_by_tms;
+            tap_shift_dr(64'h96, 40, dr_value);
+            if (dr_value[39:0] != {8'h96, IDCODE}) begin
+                $display("BENCH FAIL a scan after Test-Logic-Reset by tms gives %h, expected IDCODE and then 96", dr_value[39:0]);
+                note_fail;
+            end
+
             // Refused while a PE runs
-            case_number = 2;
+            start_case(2);
             script_load({CASES, "/mbist.hex"});
             script_run;
             ahb_write_okay(16'h6000 + 16'h1800, 1);
@@ -1510,10 +1895,27 @@ module strip_tb;
                 $display("BENCH FAIL MBIST_CTRL captures %b, expected the request 1", dr_value[0]);
                 finish_fail;
             end
+
+            // Test-Logic-Reset by tms clears the request and keeps the status
+            tap_shift_dr(64'h1, 1, dr_value);
+            tap_reset_by_tms;
+            tap_shift_ir(IR_MBIST_CTRL, ir_captured);
+            tap_shift_dr(64'h0, 1, dr_value);
+            if (dr_value[0] != 1'b0) begin
+                $display("BENCH FAIL MBIST_CTRL captures the request %b after Test-Logic-Reset by tms, expected 0", dr_value[0]);
+                note_fail;
+            end
+            tap_shift_ir(IR_MBIST_STATUS, ir_captured);
+            mbist_status(35);
+            if (dr_value[34:0] != 35'b100) begin
+                $display("BENCH FAIL MBIST status %h after Test-Logic-Reset by tms, expected refused kept", dr_value[34:0]);
+                note_fail;
+            end
+            tap_shift_ir(IR_MBIST_CTRL, ir_captured);
             ahb_write_okay(16'h6000 + 16'h1800, 0);
 
             // A clean run for the figure, with AHB ERROR while it runs
-            case_number = 3;
+            start_case(3);
             tap_shift_dr(64'h1, 1, dr_value);
             start_cycle = update_cycle;
             tap_shift_ir(IR_MBIST_STATUS, ir_captured);
@@ -1585,7 +1987,7 @@ module strip_tb;
             script_run;
 
             // TAP reset while the test runs: the test runs on
-            case_number = 4;
+            start_case(4);
             tap_shift_ir(IR_MBIST_CTRL, ir_captured);
             tap_shift_dr(64'h0, 1, dr_value);
             tap_shift_dr(64'h1, 1, dr_value);
@@ -1634,14 +2036,24 @@ module strip_tb;
             end
             check_status_words(dr_value[34:0], "after the test through a TAP reset");
             ahb_check(1'b0, 16'h2000 + 16'h1804, 32'h0, 3'd2, RESP_OKAY, 32'h1, 32'hFFFFFFFF);
+            // the TAP reset cleared the request and nothing else
+            check_register(IR_MBIST_CTRL, 35'h0);
 
             // A request left high starts nothing after a core reset
-            case_number = 5;
+            start_case(5);
             tap_shift_ir(IR_MBIST_CTRL, ir_captured);
             tap_shift_dr(64'h0, 1, dr_value);
             tap_shift_dr(64'h1, 1, dr_value);
             core_reset_status(12);
             repeat (400) @(negedge clk);
+            // The core reset leaves the TAP alone: MBIST_CTRL is still selected and holds
+            // the request, and the last bit shifted in keeps it at 1
+            tap_shift_dr(64'h196, 9, dr_value);
+            if (dr_value[8:0] != 9'h12D) begin
+                $display("BENCH FAIL after a core reset a 9-bit scan with the instruction kept gives %h, expected 12D (MBIST_CTRL holding the request)",
+                         dr_value[8:0]);
+                note_fail;
+            end
             tap_shift_ir(IR_MBIST_STATUS, ir_captured);
             mbist_status(3);
             if (dr_value[0] != 1'b0) begin
@@ -1652,7 +2064,7 @@ module strip_tb;
 
             // A request that meets an AHB access on the core side waits for its answer.
             // The Update-DR edge comes 90 ns into the scan, so the read is offered at 84 ns.
-            case_number = 6;
+            start_case(6);
             tap_shift_ir(IR_MBIST_CTRL, ir_captured);
             tap_shift_dr(64'h0, 1, dr_value);
             fork
@@ -1689,7 +2101,7 @@ module strip_tb;
             end
 
             // test_mode holds the TAP reset inactive, so BYPASS stays selected
-            case_number = 7;
+            start_case(7);
             tap_shift_ir(IR_BYPASS, ir_captured);
             test_mode = 1'b1;
             #(TCK_HALF);
@@ -1774,6 +2186,9 @@ module strip_tb;
     reg [31:0] expected_word;
     reg [3:0]  edges_seen;
     integer    probe;
+    integer    done_polls;
+    reg [63:0] done_cycle;
+    reg        middle_read;
 
     task run_mbist_fault;
         begin
@@ -1802,7 +2217,7 @@ module strip_tb;
             end
 
             // One test through the TAP, as the mbist run starts it
-            case_number = 1;
+            start_case(1);
             tap_step(1'b1, 1'b0, response);
             tap_step(1'b1, 1'b0, response);
             tap_step(1'b0, 1'b0, response);
@@ -1845,7 +2260,7 @@ module strip_tb;
             end
 
             // Both words over AHB as the TAP shows them, and writes that change nothing
-            case_number = 2;
+            start_case(2);
             tap_seen = dr_value[34:0];
             check_status_words(tap_seen, "after the test on a faulty macro");
             write_status_words(tap_seen);
@@ -1854,7 +2269,7 @@ module strip_tb;
 
             // A second test without a core reset. Right after its Update-DR the status
             // belongs to it, over AHB and at the first Capture-DR that the TAP allows.
-            case_number = 3;
+            start_case(3);
             tap_shift_ir(IR_MBIST_CTRL, ir_captured);
             tap_shift_dr(64'h0, 1, dr_value);
             fork
@@ -1888,7 +2303,7 @@ module strip_tb;
             check_status_words(dr_value[34:0], "after the second test");
 
             // A refused request clears done and the flags
-            case_number = 4;
+            start_case(4);
             ahb_write_okay(16'h6000 + 16'h1800, 1);
             tap_shift_ir(IR_MBIST_CTRL, ir_captured);
             tap_shift_dr(64'h0, 1, dr_value);
@@ -1909,7 +2324,7 @@ module strip_tb;
             // read taken at edge 4 or earlier, or from edge 23 on, shows a refusal and one
             // taken in between the clear status. The bridge takes a read at the third clk
             // edge after the hclk edge that follows its address phase.
-            case_number = 5;
+            start_case(5);
             tap_shift_ir(IR_MBIST_CTRL, ir_captured);
             edges_seen = 4'b0000;
             for (probe = 0; probe < 32; probe = probe + 1) begin
@@ -1960,12 +2375,23 @@ module strip_tb;
             ahb_write_okay(16'h6000 + 16'h1800, 0);
 
             // Core reset in the middle of a test
-            case_number = 6;
+            start_case(6);
             tap_shift_dr(64'h0, 1, dr_value);
             tap_shift_dr(64'h1, 1, dr_value);
             repeat (600) @(negedge clk);
             check_status_words(35'b001, "while the test runs");
             core_reset_status(12);
+            // the TAP keeps MBIST_CTRL and the request, and the macros are given back
+            tap_shift_dr(64'h196, 9, dr_value);
+            if (dr_value[8:0] != 9'h12D) begin
+                $display("BENCH FAIL after a core reset in the test a 9-bit scan with the instruction kept gives %h, expected 12D",
+                         dr_value[8:0]);
+                note_fail;
+            end
+            ahb_write_okay(16'hC960, 32'h0F0F0F0F);
+            ahb_write_okay(16'hC964, 32'hF0F0F0F0);
+            ahb_check(1'b0, 16'hC960, 32'h0, 3'd2, RESP_OKAY, 32'h0F0F0F0F, 32'hFFFFFFFF);
+            ahb_check(1'b0, 16'hC964, 32'h0, 3'd2, RESP_OKAY, 32'hF0F0F0F0, 32'hFFFFFFFF);
             tap_shift_ir(IR_MBIST_STATUS, ir_captured);
             mbist_status(35);
             if (dr_value[34:0] != 35'b0) begin
@@ -1974,7 +2400,7 @@ module strip_tb;
             end
 
             // AHB reset in the middle of a test, while a read of MBIST_FAIL is on the core side
-            case_number = 7;
+            start_case(7);
             tap_shift_ir(IR_MBIST_CTRL, ir_captured);
             tap_shift_dr(64'h0, 1, dr_value);
             tap_shift_dr(64'h1, 1, dr_value);
@@ -2024,6 +2450,100 @@ module strip_tb;
                          dr_value[34:0], expected_status);
                 note_fail;
             end
+
+            // A new request while the test runs (MBIST_CTRL set to 0 and back to 1). The arm
+            // bit holds it, and a second test is claimed as the first finishes, which clears
+            // the first test's flags within a few core cycles. Done comes only after both
+            // tests, with the second test's flags.
+            start_case(8);
+            tap_shift_ir(IR_MBIST_CTRL, ir_captured);
+            tap_shift_dr(64'h0, 1, dr_value);
+            tap_shift_dr(64'h1, 1, dr_value);
+            start_cycle = update_cycle;
+            repeat (600) @(negedge clk);
+            tap_shift_dr(64'h0, 1, dr_value);
+            tap_shift_dr(64'h1, 1, dr_value);
+            ahb_polls = 0;
+            busy_polls = 0;
+            done_polls = 0;
+            middle_read = 1'b0;
+            while (done_polls < 2) begin
+                ahb_transfer(1'b0, MBIST_STATUS, 32'h0, 3'd2, word_response, status_word);
+                if (word_response || status_word > 32'h2) begin
+                    $display("BENCH FAIL AHB poll %0d of MBIST_STATUS after the second request gives %0s %h",
+                             ahb_polls, word_response ? "ERROR" : "OKAY", status_word);
+                    note_fail;
+                end
+                if (status_word == 32'h2) begin
+                    if (done_polls == 0)
+                        done_cycle = cycle;
+                    done_polls = done_polls + 1;
+                end else begin
+                    done_polls = 0;
+                end
+                busy_polls = busy_polls + status_word[0];
+                ahb_polls = ahb_polls + 1;
+                if (!middle_read && cycle > start_cycle + 4000) begin
+                    // well inside the second test
+                    middle_read = 1'b1;
+                    ahb_transfer(1'b0, MBIST_FAIL, 32'h0, 3'd2, fail_response, fail_word);
+                    if (fail_response || fail_word != 32'h0 || status_word != 32'h1) begin
+                        $display("BENCH FAIL %0d core cycles after the first request MBIST_STATUS reads %h and MBIST_FAIL %0s %h, expected 00000001 and OKAY 00000000 (second test running, first test's flags cleared)",
+                                 cycle - start_cycle, status_word, fail_response ? "ERROR" : "OKAY", fail_word);
+                        note_fail;
+                    end
+                end
+                if (ahb_polls > 3000) begin
+                    $display("BENCH FAIL MBIST does not finish after a second request");
+                    finish_fail;
+                end
+            end
+            $display("done seen over AHB %0d core cycles after the first request, busy in %0d of %0d polls",
+                     done_cycle - start_cycle, busy_polls, ahb_polls);
+            if (done_cycle - start_cycle < 2 * 2560 || !middle_read) begin
+                $display("BENCH FAIL done comes %0d core cycles after the first request, before two tests of 2,560 cycles of March operations",
+                         done_cycle - start_cycle);
+                note_fail;
+            end
+            check_status_words(expected_status, "after the test of the second request");
+            tap_shift_ir(IR_MBIST_STATUS, ir_captured);
+            mbist_status(35);
+            if (dr_value[34:0] != expected_status) begin
+                $display("BENCH FAIL MBIST status %h after the test of the second request, expected %h", dr_value[34:0], expected_status);
+                note_fail;
+            end
+
+            // TAP reset alone, with the TAP in Run-Test/Idle and tck stopped. It clears the
+            // instruction and the request (left at 1) and keeps the status, over AHB from
+            // the first hclk edge and over the TAP from the first scan.
+            start_case(9);
+            tap_shift_ir(IR_MBIST_CTRL, ir_captured);
+            #(TCK_HALF * 4.0);
+            trst_n = 1'b0;
+            #(TCK_HALF * 2.0);
+            check_tdo_low;
+            trst_n = 1'b1;
+            fork
+                #(TCK_HALF);
+                begin
+                    if (hclk)
+                        @(negedge hclk);
+                    ahb_now = 1'b1;
+                    check_status_words(expected_status, "at the first hclk edge after an idle TAP reset");
+                end
+            join
+            tap_step(1'b1, 1'b0, response);
+            tap_step(1'b1, 1'b0, response);
+            tap_step(1'b0, 1'b0, response);
+            tap_shift_dr(64'h96, 40, dr_value);
+            if (dr_value[39:0] != {8'h96, IDCODE}) begin
+                $display("BENCH FAIL the first scan after an idle TAP reset gives %h, expected IDCODE and then 96", dr_value[39:0]);
+                note_fail;
+            end
+            check_register(IR_MBIST_CTRL, 35'h0);
+            repeat (100) @(negedge clk);
+            check_register(IR_MBIST_STATUS, expected_status);
+            check_status_words(expected_status, "after an idle TAP reset");
         end
     endtask
 
@@ -2093,6 +2613,7 @@ module strip_tb;
         ahb_hwdata = 32'h0;
         hready_low = 1'b0;
         ahb_now = 1'b0;
+        ahb_seq = 1'b0;
         ahb_pipeline = 1'b0;
         ahb_end_time = -1.0;
         ahb_address_time = 0.0;
@@ -2100,6 +2621,10 @@ module strip_tb;
         tck_rise_time = 0.0;
         capture_cycle = 64'd0;
         update_cycle = 64'd0;
+        outputs_checked = 1'b0;
+        clk_rise_time = -1.0;
+        hclk_rise_time = -1.0;
+        tck_edge_time = -1.0;
         for (p = 0; p < 8; p = p + 1) begin
             sender_credits[p] = 0;
             receiver_owed[p] = 2;
@@ -2107,6 +2632,8 @@ module strip_tb;
             receiver_last_dequeue[p] = 64'd0;
             receiver_ready_at[2 * p] = 64'd0;
             receiver_ready_at[2 * p + 1] = 64'd0;
+            receiver_down[p] = 0;
+            sender_down[p] = 0;
         end
         for (p = 0; p < 16; p = p + 1)
             kept[p] = 32'h0;
@@ -2122,6 +2649,7 @@ module strip_tb;
         hresetn = 1'b1;
         rst_n = 1'b1;
         repeat (40) @(negedge clk);
+        outputs_checked = 1'b1;
 
         $display("%0s starts", test_name);
         if (test_name == "workload")
