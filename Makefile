@@ -132,3 +132,4 @@ clean::
 -include flow/model.mk
 -include flow/signoff.mk
 -include flow/handoff.mk
+-include flow/hold.mk
