@@ -52,3 +52,24 @@ tap-arrivals:
 				> $(HOLD_OUT)/taps/$${stage}_$$corner.log 2>&1 || { tail -5 $(HOLD_OUT)/taps/$${stage}_$$corner.log; exit 1; }; \
 		done; \
 	done
+
+# Clock arrival at the routed PE's port registers, one corner a session
+.PHONY: pe-port-clocks
+pe-port-clocks:
+	@mkdir -p $(HOLD_OUT)
+	@for corner in SS FF; do \
+		FLOW_VT="$(PE_VT)" FLOW_CORNER=$$corner PORT_DB=$(HOLD_RUN)/pe/final.odb PORT_SPEF=$(HOLD_RUN)/pe/final.spef \
+			PORT_SDC=$(HOLD_RUN)/pe/final_views_$$(echo $$corner | tr A-Z a-z).sdc PORT_OUT=$(HOLD_OUT)/pe_port_clocks_$$corner.txt \
+			openroad -no_init -no_splash -threads $(HOLD_THREADS) -exit scripts/pe_port_clocks.tcl \
+			> $(HOLD_OUT)/pe_port_clocks_$$corner.log 2>&1 || { tail -5 $(HOLD_OUT)/pe_port_clocks_$$corner.log; exit 1; }; \
+		tail -1 $(HOLD_OUT)/pe_port_clocks_$$corner.log; \
+	done
+
+# Picture of a trial's clk tree, e.g. runs/strip_hold_t7.png from trial t7's global route database
+.PHONY: strip-clock-image
+CLOCK_IMAGE_DB ?= $(STRIP_BUILD)/route_grt.odb
+CLOCK_IMAGE ?= runs/strip_clock.png
+
+strip-clock-image:
+	STRIP_IN=$(CLOCK_IMAGE_DB) STRIP_OUT=$(CLOCK_IMAGE) STRIP_IMAGE_WIDTH=400 QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -gui -threads 2 -exit flow/strip/clock_image.tcl > $(HOLD_OUT)/clock_image.log 2>&1
