@@ -21,6 +21,12 @@ file mkdir $reports
 set_routing_layers -signal $strip_min_layer-$strip_max_layer -clock M4-$strip_max_layer
 set_global_routing_layer_adjustment $strip_min_layer-$strip_max_layer 0.25
 
+# Clock trunk ahead of the signal nets, on a trial setting (flow/strip/clock_route.tcl)
+set clock_route [expr {[info exists ::env(STRIP_CLOCK_ROUTE)] && $::env(STRIP_CLOCK_ROUTE) ne ""}]
+if {$clock_route} {
+  source $flow_dir/clock_route.tcl
+}
+
 # Global route
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt -verbose
@@ -100,7 +106,13 @@ if {[check_antennas -report_file $reports/grt_antennas.txt] > 0} {
 }
 
 # Detailed route
+if {$clock_route} {
+  strip_route_trunk $reports
+}
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+if {$clock_route} {
+  strip_check_trunk $reports
+}
 check_antennas -report_file $reports/route_antennas.txt
 if {![design_is_routed]} {
   utl::error FLW 31 "nets left unrouted"
