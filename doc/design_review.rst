@@ -263,3 +263,42 @@ the released RTL, flow and sign-off configuration before the ECO was made.
      - minor
      - The ECO places new cells through the strip's legalization step, which joins each to a region and locks every start cell, and destroys the wires of the nets beside new cells, found by query.
      - ECO stage logs: every new cell joined a region and 0 router violations in both steps, on the development build (runs/strip_eco1.rst) and in closing run 3, whose ECO reports equal the development build's; sign-off ``placement`` and ``routing`` pass in both (runs/signoff_3.rst)
+
+Re-spin plan review
+-------------------
+
+The plan for release 1.3, a re-spin of the strip that recovers the top's
+area, was reviewed against the requirements, the released timing notes,
+clock tree script, run records and sign-off configurations before the work
+began. H1 and H2 are answered by the merge of ECO 1 into the sources. H3 and
+H4 are measured in runs/strip_hold_1.rst, and release 1.3 closes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H1
+     - ECO 1's bench reads its case files from the ECO's build folder (build/strip_eco1/src/tests/cases), so merged into tb/ as it stood, the pe and strip benches fail in every fresh clone with "$readmem file not found". The ECO's run with a fault in every macro stood only in the ECO's own run list.
+     - serious
+     - The merged bench reads tests/cases, the model regenerates every committed case file exactly, and the ECO's run is in both design files. The bench is frozen only once the merged sources pass CI.
+     - CI on the merged sources in a fresh clone at 97496a0 (9 passed, 0 failed). Sign-off ``lock``, ``design``, ``bench``, ``coverage``, ``mutants`` and ``gatesim`` at both levels on the completed bench (run bench_1, doc/verification.rst), gatesim on release 1.2's netlists. The model regenerates every case file exactly.
+   * - H2
+     - ``make eco1-src`` applies the ECO's patches forward, so on merged sources it stops, failing CI and ``make signoff``, and its base and frozen reference would become the re-spun strip.
+     - serious
+     - The ECO's flow left CI and ``make signoff`` with the merge, and lives at release 1.2's commit. The README names each release's commit and how to rebuild it in a worktree of its own.
+     - CI at HEAD, which no longer runs the ECO's flow; the README's release table and rebuild steps. A worktree at release 1.2's commit with a build folder of its own ran ``make eco1-src`` and sign-off ``lock``, ``design`` and ``bench`` of strip_eco1, which passed.
+   * - H3
+     - The post-route tap swing returns. The strip's ECO stage routes every net again by default, the router rewrote kept clock nets in ECO 1 (about 12 ps at the west column), and the balance uses placement estimates, so routing the clock first with a wider rule does not by itself hold the taps. The swing cost 1,152 hold buffers, and the top's 13,935 other cells plus those are already over 15,000.
+     - serious
+     - A routed-tap trim after the last full route (tap delays retuned on extracted parasitics, the changed clock nets routed incrementally, then hold repair), or a skew sized to cover the measured swing at both corners.
+     - Measured in runs/strip_hold_1.rst: tap arrivals at every stage (detailed routing brings the trunk's east half 30 to 49 ps earlier at FF) and hold buffers by stage (1,152 in the post-route ECO, 562 of them on the three pairs whose clocks part above the PE node). Trial 4 there: the routed-tap trim removes the swing but raises the ECO's repair to 1,770 buffers, and the clock pre-route was not carried past global route. Trial t7 takes the ECO's share to 367. Release 1.3's closing run closes it.
+   * - H4
+     - A PE output into its gap register at FF keeps about 165 ps of unshared clock on each side, so the 5% derate costs about 24 ps at zero nominal skew. Balancing on the PE's port registers does not remove that, and delaying the PE taps costs the paths that enter a PE straight from a strip port (``south_rx`` into ``u_pe1`` at +20.1 ps at FF).
+     - moderate
+     - The PE tap delay sized from the derate at each corner, a tree that shares more clock between each PE and its gap registers, and a budget for the ``south_rx`` inputs.
+     - Measured in runs/strip_hold_1.rst: the derate costs 18 to 21 ps at FF on the common pairs, 22.5 to 24 ps where the clocks part one level below the root and 31 to 32 ps across it, and the PE's output registers launch about 27 ps before its latest register. Trials there: the port-register balance (t1), the PE delay from the derate with its cost on ``south_rx`` (t2), receiver taps (t3, t7). Release 1.3's closing run closes it.

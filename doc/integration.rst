@@ -506,4 +506,6 @@ Open items
   a mutant that no test can show. The ECO'd strip's mutant check leaves it as
   the one survivor of 20 control mutants (95%, against at least 70%), and the
   released strip's set it aside by rule; both pass.
-- A second MBIST request while a test runs is specified but not tested.
+- A second MBIST request while a test runs is specified, and release 1.2's
+  bench does not test it. The bench of the sources does (doc/verification.rst),
+  on RTL and on release 1.2's netlists.

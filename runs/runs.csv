@@ -55,3 +55,10 @@ release_1_2,strip_eco1,release,25.2,0,2.1,0,0,2617.5,17974,signoff run --release
 fn_strip_base,strip,function,,,,,,,,signoff --only lock design bench coverage mutants on the sources with ECO 1 merged: pass; lines 592/600 branches 325/343 mutants 30/30 control 19/20 (survivor 101)
 bench_1,pe,function,,,,,,,,signoff --only lock design bench coverage mutants gatesim on the completed bench: pass; lines 240/240 branches 139/139 mutants 30/30 control 20/20; gatesim 24/24 on release 1.2's netlists
 bench_1,strip,function,,,,,,,,signoff --only lock design bench coverage mutants gatesim on the completed bench: pass; lines 600/600 branches 343/343 mutants 30/30 control 19/20 (survivor 101 unreachable: doc/verification.rst); gatesim 24/24 on release 1.2's netlists
+hold_1_base,strip,cts,45.5,0,4.9,,,,15841,clock tree stage of closing run 3 repeated on its stitch.odb: same cts.odb; 2883 hold buffers (runs/strip_hold_1.rst)
+hold_1_t1,strip,grt,69.4,0,-2.3,,,,14074,PEs balanced on their port registers (SS 208.9 FF 125.6 ps): 332 hold buffers at the clock tree stage and 2 at global route
+hold_1_t3,strip,grt,17.5,,-95.3,,,,19468,a receiver tap for every PE: 5602 hold buffers at the clock tree stage; not taken
+hold_1_t6,strip,eco,69.5,0,2.7,,,,14871,t1 with a delay on u_pe3 and u_pe4 through route and ECO: 1060 hold buffers in all
+hold_1_t7,strip,eco,88.6,0,5.8,,,,14516,t1 with the u_pe3 step and receiver taps for pe2:gap1 pe4:gap3 pe6:gap5 through route and ECO: 650 hold buffers in all (283 + 0 + 367); recommended
+hold_1_trim,strip,eco,49.2,,-8.5,,67,,,routed-tap trim on closing run 3's route.odb: taps within 5.5 ps at SS; the ECO repair then needs 1770 hold buffers against 1152; not taken
+hold_1_t7clean,strip,eco,88.6,0,5.8,,,,14516,t7 routed again from its cts.odb with the scripts of 6e20af5: route.odb and eco.odb byte-equal to t7's, 367 ECO hold buffers

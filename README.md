@@ -37,6 +37,12 @@ Known weaknesses, each written up in the run named:
   stream input `mem_rx1_data[12]` into `u_west/u_rx1`, which flat timing
   reads at +1.7 ps. Across a PE boundary flat timing reads +3.7 ps, where
   release 1.1 had +9.1 ps (runs/signoff_3.rst).
+- The top has 17,974 placed cells against an estimate of 15,000, and 4,043
+  of them are hold buffers: 2,883 from the clock tree stage, 4 from route,
+  1,152 from the post-route ECO and 4 from ECO 1. Most mend paths from PE
+  outputs into the top's registers, because the clock tree balances each PE
+  on its latest register while its output registers are clocked about 27 ps
+  earlier at FF (runs/strip_hold_1.rst).
 - Detailed routing moves the clock trunk's taps apart after the clock tree
   stage has balanced them. The west branches run beside the stream and AHB
   buses at about twice the wire capacitance of the eastern ones, and on a
@@ -100,6 +106,23 @@ so they are estimates.
 
 The integration notes for the chip (placement, clocks, resets, constraints,
 links between strips, scan, MBIST and power) are in doc/integration.rst.
+
+## Since release 1.2
+
+The work after release 1.2 prepares release 1.3, a re-spin of the strip
+that recovers the top's area. Nothing of it is laid out or signed off yet.
+
+| Item | State | Commit, run |
+|---|---|---|
+| ECO 1 in the sources (section below) | done; CI passes on the merged sources in a fresh clone | 4e1c69f; CI at 97496a0 and d967a18 |
+| Bench complete, then frozen: tb/ and the bench's case files in tests/cases stay as they are through the re-spin | done; audit and results in doc/verification.rst; lines and branches 100% at both levels, mutants 30 of 30, strip control mutants 19 of 20 (survivor 101 shown unreachable), gatesim 24 of 24 at both levels on release 1.2's netlists | 6ec829c, run bench_1 |
+| Cause of the top's hold buffers (design review H3, H4) | measured; H3 and H4 stay open until release 1.3's closing run | runs/strip_hold_1.rst, on closing run 3's databases with the scripts of 303a413 to d967a18 |
+| Re-spin plan | trial run t7 reaches 650 hold buffers and 14,516 placed top cells through the post-route ECO on the flow's own reports; flat timing, power and sign-off not yet measured | runs/strip_hold_1.rst, Plan for release 1.3 |
+
+The clock tree and route settings of the trials are in flow/strip/cts.tcl,
+flow/strip/clock_route.tcl and flow/strip/tap_trim.tcl. With them unset the
+clock tree stage gives closing run 3's database byte for byte and global
+route gives its reports exactly, so no default has changed.
 
 ## ECO 1 in the sources
 
@@ -209,6 +232,8 @@ It ends with a line `N passed, N failed`.
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on pe and strip, with our own checks and flat timing |
 | `make views` | the hand-off views of both levels in build/handoff/ (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC for each mode, chain maps), with a manifest; `HANDOFF_RUN` names the run |
 | `make release` | `make signoff`, then the views and the release bars (`signoff run --release`) of both levels; it fails while signoff/pending holds a row |
+| `make hold-classes`, `make tap-arrivals`, `make pe-port-clocks` | the top's hold buffers by stage and path, every tap's clock arrival at every stage, and the PE's port register clocks, read from a build of release 1.2 (`HOLD_RUN`) into build/hold/ |
+| `make strip-clock-image` | the picture of a strip database's clk tree (`CLOCK_IMAGE_DB`, `CLOCK_IMAGE`) |
 | `make flat-timing` | flat timing through every PE copy in every mode, from the sign-off netlists and parasitics, into build/flat/ |
 | `make check-floorplan` | floorplan and scan targets of both levels |
 | `make check-scan-pe`, `make check-scan-strip` | the scan shift simulation through every chain |
