@@ -206,8 +206,8 @@ is in reset.
        MBIST controller.
      - ``_up`` and ``_sender_up`` low, ``_tx*_valid`` and ``_rx*_credit``
        low, ``mem_rx*_ready`` and ``mem_tx*_valid`` low, every AHB access to
-       a PE gets ERROR, and MBIST_STATUS reads zero. The AHB side and the TAP
-       go on.
+       a PE gets ERROR, and the TAP's MBIST_STATUS captures zero. The AHB side
+       and the TAP go on.
      - The whole strip leaves reset in one cycle, four ``clk`` cycles after
        ``rst_n`` rises, with every PE halted. The up bits rise one cycle
        later, and once both up bits of a link are high its receiver returns
@@ -215,9 +215,10 @@ is in reset.
    * - ``hresetn``
      - Low for at least 5 ``hclk`` cycles. It resets the AHB side of the
        bridge alone.
-     - ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY, and no transfer is taken.
-       An access in flight on the core side is finished there and its answer
-       dropped. The core ports go on.
+     - Once the reset has taken effect (Wehrlite-PE interface, section
+       AHB-Lite slave), ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY, and no
+       transfer is taken. An access in flight on the core side is finished
+       there and its answer dropped. The core ports go on.
      - Transfers are taken from the third rising edge of ``hclk`` after
        ``hresetn`` rises. The first one waits in wait states until the
        handshake with the core side is done.

@@ -96,10 +96,13 @@ A NONSEQ or SEQ transfer with ``hsel`` and ``hready`` high is taken. IDLE and
 BUSY get a zero-wait OKAY. A transfer with ``hsize`` other than 2 or
 ``haddr[1:0]`` other than zero gets ERROR at once. Every other transfer is
 passed to the core side, and the data phase waits until the core side
-answers. While ``hresetn`` is asserted ``hreadyout`` is high and no transfer
-is taken. The slave leaves reset on the second rising edge of ``hclk`` after
-``hresetn`` rises and takes transfers from the next edge on. A transfer before
-that is ignored, as during reset.
+answers. The reset is asserted through the same two-flop synchronizer that
+releases it, so it takes effect at the third rising edge of ``hclk`` after
+``hresetn`` falls, and the slave runs on until then. From that edge
+``hreadyout`` is high with OKAY and no transfer is taken. The slave leaves
+reset on the second rising edge of ``hclk`` after ``hresetn`` rises and takes
+transfers from the next edge on. A transfer before that is ignored, as during
+reset.
 
 JTAG (west end, half a ``tck`` period)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -300,14 +303,14 @@ Unused bits of FIELD high beats read as zero and are ignored on write. Every
 register resets to zero. The ERROR cases of a PE access, in order of
 precedence:
 
-1. the core is in reset, or MBIST is running (except for reads of
-   MBIST_STATUS and MBIST_FAIL);
+1. the core is in reset, or the MBIST controller holds the configuration bus
+   (except for reads of MBIST_STATUS and MBIST_FAIL);
 2. an offset outside the table, guard word 3, a guard index at or above
    ``POOL_DEPTH``, or a write to a read-only register (FIELD words exist for
    all 32 indices, whatever ``POOL_DEPTH`` is);
 3. SPAD, FIELD or GUARD while the PE is not halted;
-4. a high beat of SPAD or FIELD that does not follow the low beat of the same
-   word.
+4. a write to the high beat of SPAD or FIELD that does not follow the low beat
+   of the same word.
 
 A transfer that gets ERROR changes nothing, except that an access whose
 core side is reset just after it took effect can still get ERROR.
@@ -355,10 +358,10 @@ Where requests meet
      - ERROR; the PE's pipeline is not disturbed
    * - AHB write to CTRL of a running PE
      - takes effect at once; clearing run halts issue from the next cycle, and the instructions in flight finish
-   * - AHB read of CYCLES or ISSUED while counting
-     - the value in some cycle of the access; stop counting first to read a pair
-   * - AHB access while MBIST runs
-     - ERROR, for every PE register
+   * - AHB read of CYCLES or ISSUED while counting, or of PRED, REG or STATUS of a running PE
+     - OKAY with the value in some cycle of the access; to read several words of one cycle, stop counting or halt the PE first
+   * - AHB access while the MBIST controller holds the configuration bus, from the first ``clk`` edge after its claim with no access on the core side to the edge after done or refused is set
+     - ERROR for every PE register but the status words, also when the request is refused and no test runs
    * - AHB read of MBIST_STATUS or MBIST_FAIL while the MBIST controller holds the configuration bus, or while PEs run
      - OKAY with the status as it stands when the core side takes the read; the configuration bus is not used
    * - AHB write to MBIST_STATUS or MBIST_FAIL
@@ -404,21 +407,21 @@ doc/plan.rst, section Queues and links, gives.
 Port                             Dir  Function
 ===============================  ===  ===============================================
 ``clk``                          in   core clock
-``rst_n``                        in   pipelined synchronous core reset, active low
+``rst_n``                        in   pipelined synchronous core reset, active low, low for at least four cycles
 ``inN_valid``, ``inN_data``      in   token into input queue N
 ``inN_credit``                   out  credit for input queue N, from a flop
 ``inN_up``                       in   the sender of queue N is up
 ``outN_valid``, ``outN_data``    out  token from output queue N, from flops
 ``outN_credit``                  in   credit for output queue N
 ``outN_up``                      in   the receiver of queue N is up
-``cfg_req``                      in   one-cycle request from the top
+``cfg_req``                      in   one-cycle request from the top in cycle n, checked (halted included) and carried out in cycle n+1, and a read returns the state of cycle n+2
 ``cfg_write``                    in   write
 ``cfg_addr[10:0]``               in   word offset (byte offset bits 12:2)
 ``cfg_wdata[31:0]``              in   write data
-``cfg_ack``                      out  one-cycle answer, a few cycles after the request
+``cfg_ack``                      out  one-cycle answer in cycle n+3
 ``cfg_error``                    out  with ``cfg_ack``: ERROR
 ``cfg_rdata[31:0]``              out  with ``cfg_ack``: read data, zero otherwise
-``cfg_halted``                   out  STATUS bit 0
+``cfg_halted``                   out  STATUS bit 0 of the previous cycle (from a flop)
 ``mbist_en``                     in   collars own the macros
 ``mbist_write``                  in   write the background at ``mbist_addr``, else read it
 ``mbist_addr[7:0]``              in   address; 32-word macros act only below 32

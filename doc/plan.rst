@@ -144,8 +144,8 @@ Code    Name       Lane result
 0x18    ``mul``    ``a[15:0] * b[15:0]``, unsigned
 0x19    ``mulh``   ``a[31:16] * b[31:16]``, unsigned
 0x1a    ``muls``   ``a[15:0] * b[15:0]``, signed
-0x20    ``ld``     memory: load (lane 0 opcode only)
-0x21    ``st``     memory: store (lane 0 opcode only)
+0x20    ``ld``     memory: load (lane 0 only, reserved in lane 1)
+0x21    ``st``     memory: store (lane 0 only, reserved in lane 1)
 ======  =========  ====================================================
 
 When lane 0's opcode is ``ld`` or ``st`` the instruction is a memory
@@ -368,15 +368,17 @@ PE and link stage, so the whole strip leaves reset in one cycle. A core reset
 alone clears every PE's pipeline, registers, predicates, queues, credit
 counters and control register (so the PEs come up halted), the link stages,
 the stream adapters, the core side of the AHB bridge and the MBIST controller.
-It keeps the pools and the scratchpads. While it is asserted the strip drives
-``_up`` and ``_sender_up`` low, the stream ports drive ``ready`` and ``valid``
-low, and the AHB slave answers every access to a PE with ERROR. The
+It keeps the pools and the scratchpads, so a ``st`` in X1 at the edge where
+the reset reaches the PE still writes its word. While it is asserted the strip
+drives ``_up`` and ``_sender_up`` low, the stream ports drive ``ready`` and
+``valid`` low, and the AHB slave answers every access to a PE with ERROR. The
 synchronizer and pipeline take four ``clk`` cycles from ``rst_n`` to the
 PEs, so the input must be held low for at least eight ``clk`` cycles.
 
 ``hresetn`` (fabric). It enters the ``hclk`` domain through a two-flop
-synchronizer and resets the AHB side of the bridge alone. While it is asserted
-the slave drives ``hreadyout`` high and ``hresp`` OKAY and takes no transfer.
+synchronizer and resets the AHB side of the bridge alone. Once it has taken
+effect (Wehrlite-PE interface, section AHB-Lite slave) the slave drives
+``hreadyout`` high and ``hresp`` OKAY and takes no transfer.
 An access that was in flight on the core side is finished there and its
 answer is dropped. After its reset the AHB side holds the first access in wait
 states until a link handshake with the core side is done. The core side
