@@ -134,11 +134,12 @@ PE's RTL did not change, and its synthesized netlist is the same as release
 1.1's apart from the source paths in its attributes. The strip synthesizes
 to the netlist that ECO 1 laid into the released database.
 
-The ECO's own flow (patches, cone comparison, layout steps and
-signoff/strip_eco1.toml) was made for release 1.1's sources and has no
-place on merged ones, so it left the tree with the merge. It is the record
-of release 1.2 and lives at that release's commit (see Releases). The locked
-limits signoff/strip_eco1.limits.toml stay beside the others.
+The ECO's own flow (eco/eco1.mk and eco/eco1/, with its patches, cone
+comparison and layout steps, and signoff/strip_eco1.toml) applies to release
+1.1's sources, so on the merged ones it stays in the tree outside make and
+CI. It runs at release 1.2's commit c3ec1d0, where the Makefile includes it
+(see Releases). The locked limits signoff/strip_eco1.limits.toml stay beside
+the others.
 
 At HEAD `make signoff` therefore lays out the strip from the merged RTL as a
 new layout, which no run has done yet. The signed-off figures above stay
