@@ -169,16 +169,16 @@ In scan shift the tester pulses ``clk``, ``hclk`` and ``tck`` in phase at
 100 MHz, and the shift mode times every chain step between them on that
 assumption. The chip must deliver the three clocks to the strip's pins in
 phase, because a phase error at the pins comes out of the slack of these
-steps. In the closing run the smallest shift-mode slack between registers
-of two clocks is 4.28 ns (setup at SS, ``clk`` into ``hclk`` through the
-lockup latch ``scan_lockup_33``), and from ``scan_en``, which is timed
-against ``clk``, into the ``hclk`` and ``tck`` registers it is 278.8 and
-246.8 ps (hold at FF; the second into the TAP's reset synchronizer). Release
-1.1 gave 4.30 ns, 276.7 ps and 249.1 ps. The
-second one sets what the chip may allow. Both come from
-``scripts/shift_crossings.tcl``, an sta session of our own on the closing
-run's sign-off netlists, parasitics and shift constraints, with every PE copy
-on its own netlist as in flat timing.
+steps. The smallest shift-mode slack between registers of two clocks is
+4.28 ns (setup at SS, ``clk`` into ``hclk`` through the lockup latch
+``scan_lockup_33``), and from ``scan_en``, which is timed against ``clk``,
+into the ``hclk`` and ``tck`` registers it is 278.8 and 246.8 ps (hold at
+FF; the second into the TAP's reset synchronizer). The second one sets what
+the chip may allow. Both come from ``scripts/shift_crossings.tcl`` (``make
+shift-crossings``), an sta session of our own on the sign-off netlists,
+parasitics and shift constraints of release 1.2, with every PE copy on its
+own netlist and the SRAM macros derated as in flat timing
+(runs/flat_derate_1.rst).
 
 ``tdo`` leaves the strip from a rising-edge flop with the whole half period
 for the outside. The chip's TDO pin must retime it on the falling edge of
@@ -489,13 +489,13 @@ Open items
   pass on the PE and the ECO'd strip (runs/release_1_2.rst).
 - Hold at FF has only 2.1 ps to spare at the strip, in every mode, on
   ``mem_rx1_data[12]`` into ``u_west/u_rx1`` (see Port budgets); flat timing
-  reads the same path at 1.7 ps. At TT and SS the strip's worst hold is 11.8
-  and 16.3 ps. Release 1.1 had 2.7 ps at FF.
+  reads the same path at 1.7 ps (runs/flat_derate_1.rst). At TT and SS the
+  strip's worst hold is 11.8 and 16.3 ps.
 - Hold inside the PE has 0.3 ps at FF in the PE's own sign-off. Flat timing
   through every PE copy passes in all four modes, with 3.0 ps of hold at FF
   inside ``u_pe0`` (an MBIST collar address into its scratchpad macro) and
   3.7 ps across a PE boundary, from ``u_pe0/u_out0`` into ``u_west/u_tx0``
-  (9.1 ps in release 1.1).
+  (runs/flat_derate_1.rst).
 - The strip's worst data slew at SS is 312.7 ps against 320 ps, on a net
   that ECO 1 added in the bridge.
 - Sign-off's DRC reads a fifth of the strip's windows. The router's own full

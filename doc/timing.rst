@@ -22,8 +22,10 @@ tck     20000 ps                   10000 ps  TAP
 
 Every clock has 40 ps of setup and 8 ps of hold uncertainty, and cells and
 nets are derated by 5% early and late. The SRAM macros have only a typical
-timing view, so the PE derates their cell delays by 10%. Every input is driven
-by a ``BUFx2_ASAP7_75t_R`` and every output loaded with 5 fF, clocks included.
+timing view, so the PE's constraints derate their cell delays by 10%, and
+flat timing takes that derate from them for every PE copy. Every input is
+driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded with 5 fF, clocks
+included.
 
 The modes differ in these values, held by case analysis:
 

@@ -1,6 +1,6 @@
 # Sign-off of both levels from a clean checkout, and the release
 
-.PHONY: signoff signoff-pe signoff-strip signoff-own signoff-flat own-checks flat-timing release release-check
+.PHONY: signoff signoff-pe signoff-strip signoff-own signoff-flat own-checks flat-timing shift-crossings macro-paths release release-check
 
 # Cores for each sign-off run
 SIGNOFF_FLAGS ?= -j 8
@@ -11,6 +11,7 @@ SIGNOFF_PE_VIEWS = STRIP_PE_LEF=$(PE_BUILD)/pe_final.lef STRIP_PE_LIB=$(PE_BUILD
 # in order inside).
 signoff: signoff-pe signoff-strip
 	$(MAKE) -j2 own-checks flat-timing
+	$(MAKE) shift-crossings
 
 signoff-pe:
 	$(MAKE) pe-finish pe-final-views
@@ -38,7 +39,7 @@ FLAT_PE_OUT ?= build/signoff/pe
 FLAT_STRIP_OUT ?= build/signoff/strip
 
 signoff-flat: signoff-strip
-	$(MAKE) flat-timing
+	$(MAKE) flat-timing shift-crossings
 
 flat-timing:
 	@mkdir -p $(FLAT_OUT)
@@ -46,11 +47,37 @@ flat-timing:
 	for mode in $(FLAT_MODES); do \
 		for corner in SS FF; do \
 			echo "flat timing $$mode $$corner"; \
-			FLOW_CORNER=$$corner FLAT_MODE=$$mode PE_OUT=$(FLAT_PE_OUT) STRIP_OUT=$(FLAT_STRIP_OUT) \
+			FLOW_CORNER=$$corner FLAT_MODE=$$mode PE_OUT=$(FLAT_PE_OUT) STRIP_OUT=$(FLAT_STRIP_OUT) PE_SDC=$(PE_SDC) \
 				sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_OUT)/$${mode}_$$corner.rpt 2>&1 || status=1; \
 		done; \
 	done; \
 	scripts/flat_summary.py $(FLAT_OUT) --modes $(FLAT_MODES) | tee $(FLAT_OUT)/summary.txt || status=1; \
+	exit $$status
+
+# Shift-mode slacks between the strip's clocks, read by chip integration (doc/integration.rst, Clocks)
+shift-crossings:
+	@mkdir -p $(FLAT_OUT)
+	@status=0; \
+	for corner in SS FF; do \
+		echo "shift crossings $$corner"; \
+		FLOW_CORNER=$$corner PE_OUT=$(FLAT_PE_OUT) STRIP_OUT=$(FLAT_STRIP_OUT) PE_SDC=$(PE_SDC) \
+			sta -no_init -exit scripts/shift_crossings.tcl > $(FLAT_OUT)/crossings_$$corner.rpt 2>&1 || status=1; \
+		grep -E '^(derate|crossing) shift' $(FLAT_OUT)/crossings_$$corner.rpt \
+			|| { echo "shift crossings $$corner: no result"; status=1; }; \
+	done; \
+	exit $$status
+
+# Worst paths launched by an SRAM macro in func mode, with the derate on the macro's read arc
+macro-paths:
+	@mkdir -p $(FLAT_OUT)
+	@status=0; \
+	for corner in SS FF; do \
+		echo "macro paths $$corner"; \
+		FLOW_CORNER=$$corner FLAT_MODE=func PE_OUT=$(FLAT_PE_OUT) STRIP_OUT=$(FLAT_STRIP_OUT) PE_SDC=$(PE_SDC) \
+			sta -no_init -exit scripts/macro_paths.tcl > $(FLAT_OUT)/macro_func_$$corner.rpt 2>&1 || status=1; \
+		grep -E '^macro func' $(FLAT_OUT)/macro_func_$$corner.rpt \
+			|| { echo "macro paths $$corner: no result"; status=1; }; \
+	done; \
 	exit $$status
 
 # Release: the hand-off views from the signed-off databases (flow/handoff.mk), then the release bars

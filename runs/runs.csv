@@ -62,3 +62,4 @@ hold_1_t6,strip,eco,69.5,0,2.7,,,,14871,t1 with a delay on u_pe3 and u_pe4 throu
 hold_1_t7,strip,eco,88.6,0,5.8,,,,14516,t1 with the u_pe3 step and receiver taps for pe2:gap1 pe4:gap3 pe6:gap5 through route and ECO: 650 hold buffers in all (283 + 0 + 367); recommended
 hold_1_trim,strip,eco,49.2,,-8.5,,67,,,routed-tap trim on closing run 3's route.odb: taps within 5.5 ps at SS; the ECO repair then needs 1770 hold buffers against 1152; not taken
 hold_1_t7clean,strip,eco,88.6,0,5.8,,,,14516,t7 routed again from its cts.odb with the scripts of 6e20af5: route.odb and eco.odb byte-equal to t7's, 367 ECO hold buffers
+flat_derate_1,strip_eco1,flat,25.7,0,1.7,,,,,flat timing with the SRAM macros derated 10% from the PE's constraints on release 1.2's databases rebuilt at c3ec1d0 (PE SIGNOFF PASS; strip_eco1 timing group equal to closing run 3); every figure and shift crossing as before; worst path from a macro 10.9 ps less (hold at FF +182.8; setup at SS +340.3); flat_summary PASS

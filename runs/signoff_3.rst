@@ -273,6 +273,9 @@ Not checked
 
 - The MBIST and scan simulations run without cell delays.
 - Figures through an SRAM rest on its typical-only view with a 10% derate.
+- Flat timing and the shift crossings of this run derated the SRAM macros
+  by the strip's 5% only. runs/flat_derate_1.rst repeats them with the
+  PE's 10% on rebuilt databases, with the same figures.
 - Sign-off's DRC ran its deck on 213 of the ECO'd strip's 1,065 windows
   (5 of them hold no M2 to M6 shape); the rest of the die is judged by the
   router and by the marker listing above, whose markers were not all looked

@@ -109,6 +109,8 @@ CASES = [
      "FAIL capture FF hold pe-boundary: -6.2 ps"),
     ("flat timing, unreadable line", FLAT_SUMMARY + ["{flat_unreadable}"], 1,
      "func_SS.rpt:7: unreadable line 'flat func SS between registers min -16.3 ps"),
+    ("flat timing, macros not derated", FLAT_SUMMARY + ["{flat_underated}"], 1,
+     "FAIL func FF: no library-cell derate line"),
     ("ir hierarchy, both levels", IR + ["--strip", f"{CASES_DIR}/ir_hierarchy_strip.json"], 0, "ir_hierarchy: PASS"),
     ("ir hierarchy, no ir check at the strip", IR + ["--strip", "{ir_no_ir}"], 1, "no ir check"),
     ("ir hierarchy, strip over its share", IR + ["--strip", "{ir_over}"], 1,
@@ -329,9 +331,9 @@ FLAT_PATH = "u_pe3/u_out2.entry0[61]$_DFF_P_/QN u_gap2/u_south_tx/data_q[61]$_DF
 
 
 def make_flat_reports(folder):
-    """Summary lines of flat timing in every mode and corner, and four faulty sets."""
+    """Summary lines of flat timing in every mode and corner, and five faulty sets."""
     values = {}
-    for name in ("good", "missing", "negative", "unreadable"):
+    for name in ("good", "missing", "negative", "unreadable", "underated"):
         target = Path(folder) / f"flat_{name}"
         target.mkdir()
         values[f"flat_{name}"] = str(target)
@@ -340,6 +342,9 @@ def make_flat_reports(folder):
                 continue
             for corner, checks in (("SS", ("setup", "hold")), ("FF", ("hold",))):
                 lines = ["Startpoint: u_pe3/u_out2.entry0[61]$_DFF_P_", ""]
+                if name != "underated" or (mode, corner) != ("func", "FF"):
+                    lines[:0] = [f"derate {mode} {corner} {macro} early 0.9 late 1.1 instances 16"
+                                 for macro in ("fakeram_256x64", "fakeram_32x46")]
                 for check in checks:
                     scopes = ("all", "registers") if check == "setup" else ("all", "registers", "pe-internal",
                                                                             "pe-boundary")

@@ -10,19 +10,28 @@ MODES = ("func", "shift", "capture", "mbist")
 CHECKS = {"SS": ("setup", "hold"), "FF": ("hold",)}
 SCOPES = {"setup": ("all", "registers"), "hold": ("all", "registers", "pe-internal", "pe-boundary")}
 LINE = re.compile(r"^flat (\S+) (\S+) (setup|hold) (all|registers|pe-internal|pe-boundary) (-?\d+\.\d) (\S+) (\S+)$")
+DERATE = re.compile(r"^derate (\S+) (\S+) (\S+) early (\d+(?:\.\d+)?) late (\d+(?:\.\d+)?) instances (\d+)$")
 
 
-def read(path, mode, corner, problems):
-    """Summary lines of one report: {(check, scope): (slack, start, end)}."""
+def read(path, mode, corner, problems, derates):
+    """Summary lines of one report: {(check, scope): (slack, start, end)}, and its derates into derates."""
     found = {}
     try:
         text = path.read_text()
     except OSError as error:
         problems.append(f"{path}: {error.strerror}")
         return found
+    own = {}
     for number, line in enumerate(text.splitlines(), 1):
         if line.startswith("Error"):
             problems.append(f"{path}:{number}: {line.strip()}")
+        if line.startswith("derate "):
+            match = DERATE.match(line.strip())
+            if not match or (match[1], match[2]) != (mode, corner) or int(match[6]) == 0:
+                problems.append(f"{path}:{number}: unreadable derate line '{line.strip()}'")
+            else:
+                own[match[3]] = (match[4], match[5], int(match[6]))
+            continue
         if not line.startswith("flat "):
             continue
         match = LINE.match(line.strip())
@@ -36,6 +45,11 @@ def read(path, mode, corner, problems):
         if key in found:
             problems.append(f"{path}:{number}: second {match[3]} {match[4]} line")
         found[key] = (float(match[5]), match[6], match[7])
+    # The SRAM macros' derate must have reached the run, the same in every report
+    if not own:
+        problems.append(f"{mode} {corner}: no library-cell derate line")
+    elif derates.setdefault("first", own) != own:
+        problems.append(f"{mode} {corner}: derates {own} differ from those of the first report")
     return found
 
 
@@ -47,9 +61,10 @@ def main():
 
     problems = []
     results = {}
+    derates = {}
     for mode in args.modes:
         for corner, checks in CHECKS.items():
-            found = read(Path(args.folder) / f"{mode}_{corner}.rpt", mode, corner, problems)
+            found = read(Path(args.folder) / f"{mode}_{corner}.rpt", mode, corner, problems, derates)
             for check in checks:
                 for scope in SCOPES[check]:
                     if (check, scope) in found:
@@ -69,6 +84,11 @@ def main():
                     cells.append("" if scope not in SCOPES[check] else "missing" if result is None
                                  else f"{result[0]:+.1f}")
                 print(f"{mode:<8} {corner:<6} {check:<6} " + " ".join(f"{cell:>12}" for cell in cells))
+
+    # Library-cell derates
+    print()
+    for name, (early, late, instances) in sorted(derates.get("first", {}).items()):
+        print(f"derate {name}: early {early}, late {late}, on {instances} instances")
 
     # Worst paths
     print()

@@ -2,7 +2,8 @@
 # Sign-off times each level alone, with the PE as a Liberty view at the top,
 # so this run reads both final netlists and every copy's own parasitics.
 # Environment: FLOW_CORNER (SS or FF), FLAT_MODE (func, shift, capture or
-# mbist), PE_OUT and STRIP_OUT (sign-off output folders of the two levels).
+# mbist), PE_OUT and STRIP_OUT (sign-off output folders of the two levels)
+# and PE_SDC (the PE's constraints, for its library-cell derates).
 # The last lines read 'flat MODE CORNER setup|hold SCOPE SLACK_PS START END',
 # which scripts/flat_summary.py collects.
 
@@ -87,6 +88,49 @@ if {![info exists core_outside] || [lsearch $core_outside -reference_pin] < 0} {
     error "flat_timing: the port budgets have no reference pin"
 }
 set_propagated_clock [all_clocks]
+
+# Library-cell derates of the PE
+# The strip's constraints derate every cell by 5%, while the PE's sign-off
+# derates the SRAM macros, which have a typical view only, by 10%. Those
+# lines are taken from the PE's own constraints, so that the macros of every
+# copy are timed as in the PE's sign-off. A derate that reaches no instance
+# stops the run.
+set pe_sdc $::env(PE_SDC)
+set constraints [open $pe_sdc]
+set pe_lines [split [read $constraints] "\n"]
+close $constraints
+set derated {}
+foreach line $pe_lines {
+    if {![regexp {^\s*set_timing_derate\s+-(early|late)\s+([0-9.]+)\s+-cell_delay\s+\[get_lib_cells\s+([^]\s]+)\]\s*$} \
+            $line -> side factor pattern]} {
+        if {[regexp {^\s*set_timing_derate\s.*get_lib_cells} $line]} {
+            error "flat_timing: unreadable library-cell derate in $pe_sdc: $line"
+        }
+        continue
+    }
+    set lib_cells [get_lib_cells -quiet $pattern]
+    if {[llength $lib_cells] == 0} {
+        error "flat_timing: no library cell $pattern for the derate in $pe_sdc"
+    }
+    set_timing_derate -$side $factor -cell_delay $lib_cells
+    foreach lib_cell $lib_cells {
+        dict set derated [get_name $lib_cell] $side $factor
+    }
+}
+if {[dict size $derated] == 0} {
+    error "flat_timing: no library-cell derate in $pe_sdc"
+}
+dict for {name factors} $derated {
+    if {[dict size $factors] != 2} {
+        error "flat_timing: $name has only a [dict keys $factors] derate in $pe_sdc"
+    }
+    set instances [llength [get_cells -quiet -hierarchical -filter "ref_name == $name" *]]
+    if {$instances == 0} {
+        error "flat_timing: the derate of $name reaches no instance"
+    }
+    puts [format "derate %s %s %s early %s late %s instances %d" $sdc_mode $corner $name \
+        [dict get $factors early] [dict get $factors late] $instances]
+}
 
 # Reports
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded

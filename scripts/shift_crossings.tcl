@@ -2,7 +2,7 @@
 # The tester pulses clk, hclk and tck in phase in shift, so a phase error at the strip's pins
 # comes out of these slacks (doc/integration.rst, Clocks).
 #
-#   FLOW_CORNER=SS|FF PE_OUT=build/signoff/pe STRIP_OUT=build/signoff/strip \
+#   FLOW_CORNER=SS|FF PE_OUT=build/signoff/pe STRIP_OUT=build/signoff/strip PE_SDC=sdc/pe.sdc \
 #   sta -no_init -exit scripts/shift_crossings.tcl
 #
 # Loads the design as scripts/flat_timing.tcl does in shift mode (and prints its report), then:

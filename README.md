@@ -28,15 +28,18 @@ signoff/pe.toml, signoff/strip.toml and signoff/strip_eco1.toml (as they
 stood at that commit), with signoff/pending empty, and our own checks and
 flat timing through every PE copy passed in every mode on both strips. The
 release bars (`signoff run --release`) pass on pe and strip_eco1 on the same
-databases.
+databases. Flat timing and the shift crossings of the PE and the ECO'd strip
+come from a rebuild of those databases at release 1.2's commit, which gave
+closing run 3's sign-off slacks to the last digit, with the SRAM macros
+derated by 10% as in the PE's sign-off (runs/flat_derate_1.rst).
 
 Known weaknesses, each written up in the run named:
 
 - Hold margins at FF are small: +0.3 ps inside the PE in its own sign-off
   (+3.0 ps in flat timing) and +2.1 ps at the ECO'd strip, on the memory
   stream input `mem_rx1_data[12]` into `u_west/u_rx1`, which flat timing
-  reads at +1.7 ps. Across a PE boundary flat timing reads +3.7 ps, where
-  release 1.1 had +9.1 ps (runs/signoff_3.rst).
+  reads at +1.7 ps. Across a PE boundary flat timing reads +3.7 ps
+  (runs/signoff_3.rst, runs/flat_derate_1.rst).
 - The top has 17,974 placed cells against an estimate of 15,000, and 4,043
   of them are hold buffers: 2,883 from the clock tree stage, 4 from route,
   1,152 from the post-route ECO and 4 from ECO 1. Most mend paths from PE
@@ -85,7 +88,7 @@ finding or a failing test.
 |---|---|---|
 | Setup at SS, 1.25 ns, OCV and uncertainty, every mode | PE +11.2 ps; strip +25.2 ps | runs/signoff_3.rst |
 | Hold at SS, TT and FF, every mode | PE +0.3 ps at FF, +5.6 ps at TT, +8.9 ps at SS; strip +2.1 ps at FF, +11.8 ps at TT, +16.3 ps at SS | runs/signoff_3.rst |
-| Flat timing through every PE copy, every mode | setup +25.7 ps at SS; hold +16.1 ps at SS, +1.7 ps at FF | runs/signoff_3.rst |
+| Flat timing through every PE copy, every mode | setup +25.7 ps at SS; hold +16.1 ps at SS, +1.7 ps at FF | runs/flat_derate_1.rst |
 | Clock-pin slew at most 60 ps at TT | PE 46.4 ps; strip 42.0 ps | runs/signoff_3.rst |
 | Port registers within 62.5 ps of the clock mean | PE 24.0 ps; strip 47.4 ps at SS | runs/signoff_3.rst |
 | SLVT at most 28% of cells | PE 18.9% of 26,064 final cells; strip 0% | runs/signoff_3.rst, scripts/count_cells.py |
@@ -117,6 +120,7 @@ that recovers the top's area. Nothing of it is laid out or signed off yet.
 | ECO 1 in the sources (section below) | done; CI passes on the merged sources in a fresh clone | 4e1c69f; CI at 97496a0 and d967a18 |
 | Bench complete, then frozen: tb/ and the bench's case files in tests/cases stay as they are through the re-spin | done; audit and results in doc/verification.rst; lines and branches 100% at both levels, mutants 30 of 30, strip control mutants 19 of 20 (survivor 101 shown unreachable), gatesim 24 of 24 at both levels on release 1.2's netlists | 6ec829c, run bench_1 |
 | Cause of the top's hold buffers (design review H3, H4) | measured; H3 and H4 stay open until release 1.3's closing run | runs/strip_hold_1.rst, on closing run 3's databases with the scripts of 303a413 to d967a18 |
+| Flat timing and shift crossings derate the SRAM macros by 10%, as the PE's sign-off does (scripts/flat_timing.tcl takes the PE's library-cell derates from its constraints) | done; on rebuilt release 1.2 databases every figure is unchanged, and the worst path from a macro loses 10.9 ps | runs/flat_derate_1.rst |
 | Re-spin plan | trial run t7 reaches 650 hold buffers and 14,516 placed top cells through the post-route ECO on the flow's own reports; flat timing, power and sign-off not yet measured | runs/strip_hold_1.rst, Plan for release 1.3 |
 
 The clock tree and route settings of the trials are in flow/strip/cts.tcl,
@@ -230,12 +234,14 @@ It ends with a line `N passed, N failed`.
 | `make pe-finish pe-final-views` | the routed PE, its GDS and hand-off views |
 | `make strip-eco` | the routed strip after the ECO stage (clock-pin slew, slew and hold on extracted parasitics) |
 | `make strip-gds` | the routed strip and its GDS |
-| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on pe and strip, with our own checks and flat timing |
+| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on pe and strip, with our own checks, flat timing and the shift crossings |
 | `make views` | the hand-off views of both levels in build/handoff/ (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC for each mode, chain maps), with a manifest; `HANDOFF_RUN` names the run |
 | `make release` | `make signoff`, then the views and the release bars (`signoff run --release`) of both levels; it fails while signoff/pending holds a row |
 | `make hold-classes`, `make tap-arrivals`, `make pe-port-clocks` | the top's hold buffers by stage and path, every tap's clock arrival at every stage, and the PE's port register clocks, read from a build of release 1.2 (`HOLD_RUN`) into build/hold/ |
 | `make strip-clock-image` | the picture of a strip database's clk tree (`CLOCK_IMAGE_DB`, `CLOCK_IMAGE`) |
 | `make flat-timing` | flat timing through every PE copy in every mode, from the sign-off netlists and parasitics, into build/flat/ |
+| `make shift-crossings` | shift-mode slacks between the strip's three clocks, on the same netlists and parasitics, into build/flat/ |
+| `make macro-paths` | the worst setup and hold paths launched by an SRAM macro, with the derate on its read arc, into build/flat/ |
 | `make check-floorplan` | floorplan and scan targets of both levels |
 | `make check-scan-pe`, `make check-scan-strip` | the scan shift simulation through every chain |
 | `make check-mbist` | MBIST of all 32 macros through the TAP, on RTL or the final netlists |
