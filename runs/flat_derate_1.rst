@@ -7,9 +7,13 @@ constraints, which derate every cell by 5%, while the 10% derate of the
 macros, whose views are typical only, stood only in the PE's constraints.
 Every path from a macro was therefore credited about 11 ps, at SS for setup
 and at FF for hold. ``scripts/shift_crossings.tcl`` loads the design through
-the flat script and had the same fault. No other sta session of ours links
-the macros: the strip's flow, the hand-off views and the hold and clock
-scripts time the PE as its Liberty view, which the PE's constraints derate.
+the flat script and had the same fault. Every other session of ours that
+times the macros reads the PE's constraints (the PE's flow, its views and
+hand-off files, and ``scripts/pe_port_clocks.tcl``), and the strip's flow,
+its hand-off files and the hold and clock scripts time the PE as its Liberty
+view, which those constraints derate. The files that link a netlist were
+found by a search for ``read_verilog`` and ``link_design`` in scripts/ and
+flow/.
 
 Fix
 ---
@@ -99,6 +103,12 @@ Shift hold, ``scan_en`` into         +278.8, +246.8   +278.8, +246.8
 Worst setup from a macro, SS         +351.2           +340.3
 Worst hold from a macro, FF          +193.7           +182.8
 ===================================  ===============  ===============
+
+``make flat-timing``, ``make shift-crossings`` and ``make macro-paths`` at
+ff446a0, run afterwards on the same netlists and parasitics, gave the same
+``flat``, ``derate``, ``crossing`` and ``macro`` lines as the sessions above,
+and ``make ci`` in a fresh clone at ff446a0 passed (9 passed, 0 failed,
+14 minutes).
 
 Every ``flat`` line of the eight reports and every ``crossing`` line of the
 two shift-crossing reports is the same before and after, and the same as in
