@@ -332,18 +332,18 @@ PEs run, and software can poll a test that the TAP started. A write to either
 word gets ERROR and changes nothing.
 
 A read returns the status as it stands when the core side takes the read. An
-access reaches the core side at the hclk edge after its address phase (later
-while the slave is still finishing the handshake of the access before), and
-the core side takes it at the third rising edge of ``clk`` after that, behind
-a two-flop synchronizer (an edge later when the synchronizer needs it). A read
-taken at ``clk`` edge 4 after the Update-DR that sets a request, or earlier,
-returns the old status, and one taken from edge 5 on returns the new request's
-(see MBIST_STATUS fields). A read whose address phase comes one hclk cycle or
-more after that ``tck`` edge is therefore always new. For example, when a
-second test is requested after a passing one, reads of MBIST_STATUS taken up
-to edge 4 give ``0x2``, from edge 5 ``0x0``, from edge 23 ``0x1`` while the
-test runs, and ``0x2`` again once it has finished, with the new flags in
-MBIST_FAIL.
+access reaches the core side one hclk edge after the edge that ends its
+address phase (later while the slave is still finishing the handshake of the
+access before), and the core side takes it at the third rising edge of ``clk``
+after that, behind a two-flop synchronizer (an edge later when the
+synchronizer needs it). A read taken at ``clk`` edge 4 after the Update-DR
+that sets a request, or earlier, returns the old status, and one taken from
+edge 5 on returns the new request's (see MBIST_STATUS fields). A read whose
+address phase comes one hclk cycle or more after that ``tck`` edge is
+therefore always new. For example, when a second test is requested after a
+passing one, reads of MBIST_STATUS taken up to edge 4 give ``0x2``, from edge
+5 ``0x0``, from edge 23 ``0x1`` while the test runs, and ``0x2`` again once it
+has finished, with the new flags in MBIST_FAIL.
 
 Where requests meet
 -------------------
@@ -421,7 +421,7 @@ Port                             Dir  Function
 ``cfg_ack``                      out  one-cycle answer in cycle n+3
 ``cfg_error``                    out  with ``cfg_ack``: ERROR
 ``cfg_rdata[31:0]``              out  with ``cfg_ack``: read data, zero otherwise
-``cfg_halted``                   out  STATUS bit 0 of the previous cycle (from a flop)
+``cfg_halted``                   out  STATUS bit 0 of the previous cycle, from a flop that the core reset sets
 ``mbist_en``                     in   collars own the macros
 ``mbist_write``                  in   write the background at ``mbist_addr``, else read it
 ``mbist_addr[7:0]``              in   address; 32-word macros act only below 32

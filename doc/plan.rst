@@ -356,6 +356,7 @@ bits wide, and a narrower one gets ERROR.
 Counters. The cycle counter counts every cycle and the issue counter every
 issued instruction while CTRL.count is set. Both start and stop in the same
 cycle, so the issue rate is the ratio of the two values read after the stop.
+The issue counter adds an instruction in the cycle after its issue.
 
 Reset
 -----
