@@ -14,6 +14,10 @@ STRIP_ECO_SLEW_MARGIN     ?= 20
 STRIP_ECO_HOLD_MARGIN_PS  ?= 10
 # full or incremental (flow/strip/eco.tcl)
 STRIP_ECO_ROUTE           ?= full
+# Hold step after the ECO (flow/strip/hold.tcl): endpoints under the margin at
+# FF get buffers, unless their setup slack at SS is under the keep figure
+STRIP_HOLD_MARGIN_PS      ?= 10
+STRIP_HOLD_SETUP_KEEP_PS  ?= 30
 
 STRIP_KIT := $(FLOW_HOME)/platforms/asap7
 STRIP_LEFS = $(STRIP_KIT)/lef/asap7_tech_1x_201209.lef \
@@ -25,7 +29,9 @@ STRIP_BE_ENV = $(STRIP_ENV) STRIP_PE_LIB_FF=$(STRIP_PE_LIB_FF) STRIP_PE_CHAINS=$
 	STRIP_ROUTE_SLACK_PS=$(STRIP_ROUTE_SLACK_PS) STRIP_CTS_CLOCK_SLEW_PS=$(STRIP_CTS_CLOCK_SLEW_PS) \
 	STRIP_PE_LEAD_PS=$(STRIP_PE_LEAD_PS) \
 	STRIP_ECO_SLEW_MARGIN=$(STRIP_ECO_SLEW_MARGIN) STRIP_ECO_HOLD_MARGIN_PS=$(STRIP_ECO_HOLD_MARGIN_PS) \
-	STRIP_ROUTE_SPEF=$(STRIP_BUILD)/route.spef STRIP_ECO_ROUTE=$(STRIP_ECO_ROUTE)
+	STRIP_ROUTE_SPEF=$(STRIP_BUILD)/route.spef STRIP_ECO_ROUTE=$(STRIP_ECO_ROUTE) \
+	STRIP_ECO_SPEF=$(STRIP_BUILD)/eco_route.spef STRIP_HOLD_MARGIN_PS=$(STRIP_HOLD_MARGIN_PS) \
+	STRIP_HOLD_SETUP_KEEP_PS=$(STRIP_HOLD_SETUP_KEEP_PS)
 
 # $(call strip_be_stage,NAME,INPUT) runs flow/strip/NAME.tcl in a fresh session
 define strip_be_stage
@@ -35,11 +41,12 @@ define strip_be_stage
 		>$(STRIP_BUILD)/logs/$(1).log 2>&1 || { tail -20 $(STRIP_BUILD)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: strip-stitch strip-cts strip-route strip-eco strip-finish strip-gds strip-route-image
+.PHONY: strip-stitch strip-cts strip-route strip-eco strip-hold strip-finish strip-gds strip-route-image
 strip-stitch: $(STRIP_BUILD)/stitch.odb
 strip-cts: $(STRIP_BUILD)/cts.odb
 strip-route: $(STRIP_BUILD)/route.odb
 strip-eco: $(STRIP_BUILD)/eco.odb
+strip-hold: $(STRIP_BUILD)/hold.odb
 strip-finish: $(STRIP_BUILD)/final.odb
 strip-gds: $(STRIP_BUILD)/final.gds
 
@@ -85,13 +92,23 @@ $(STRIP_STAMPS)/eco.sha: $(STRIP_BUILD)/route.odb $(STRIP_BUILD)/route.spef stri
 $(STRIP_BUILD)/eco.odb: $(STRIP_STAMPS)/eco.sha
 	$(call strip_be_stage,eco,$(STRIP_BUILD)/route.odb)
 
+# Hold step on the parasitics of the ECO's route, with an incremental route
+$(STRIP_STAMPS)/hold.sha: $(STRIP_BUILD)/eco.odb strip-FORCE
+	$(call strip_stamp,$< $(STRIP_BUILD)/eco_route.spef $(STRIP_SDC) $(STRIP_PE_LIB) $(STRIP_PE_LIB_FF) \
+		flow/strip/hold.tcl eco/eco1/stage_route.tcl flow/strip/corners.tcl flow/strip/legalize.tcl \
+		flow/strip/regions.tcl flow/strip/settings.tcl flow/common/asap7_rc.tcl,$(STRIP_VT) \
+		$(STRIP_HOLD_MARGIN_PS) $(STRIP_HOLD_SETUP_KEEP_PS))
+
+$(STRIP_BUILD)/hold.odb: $(STRIP_STAMPS)/hold.sha
+	$(call strip_be_stage,hold,$(STRIP_BUILD)/eco.odb)
+
 # Fill, final files and parasitics
-$(STRIP_STAMPS)/finish.sha: $(STRIP_BUILD)/eco.odb strip-FORCE
+$(STRIP_STAMPS)/finish.sha: $(STRIP_BUILD)/hold.odb strip-FORCE
 	$(call strip_stamp,$< $(STRIP_SDC) $(STRIP_PE_LIB) $(STRIP_PE_LIB_FF) flow/strip/finish.tcl flow/strip/corners.tcl \
 		flow/strip/port_clocks.tcl,$(STRIP_VT))
 
 $(STRIP_BUILD)/final.odb $(STRIP_BUILD)/final.def $(STRIP_BUILD)/final.v $(STRIP_BUILD)/final.spef &: $(STRIP_STAMPS)/finish.sha
-	$(call strip_be_stage,finish,$(STRIP_BUILD)/eco.odb)
+	$(call strip_be_stage,finish,$(STRIP_BUILD)/hold.odb)
 
 # Stream out. KLayout finds the LEFs relative to the DEF's folder, so the
 # technology file is written there. Until the routed PE's GDS exists, the PE

@@ -14,7 +14,24 @@ set pe_chains 8
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
 set mux_master [$db findMaster AO22x1_ASAP7_75t_R]
 set inverter_master [$db findMaster INVx1_ASAP7_75t_R]
-set scan_enable [[$block findBTerm scan_en] getNet]
+# The TAP's scan muxes take the scan enable after its port buffer, which
+# placement's buffer_ports puts between every input port and its logic, so
+# that the port meets nothing but that buffer.
+set scan_enable_port_net [[$block findBTerm scan_en] getNet]
+set scan_enable_loads [$scan_enable_port_net getITerms]
+if {[llength $scan_enable_loads] != 1
+    || ![string match BUF* [[[[lindex $scan_enable_loads 0] getInst] getMaster] getName]]} {
+  utl::error FLW 90 "port scan_en does not drive one buffer alone: [llength $scan_enable_loads] pins on its net"
+}
+set scan_enable ""
+foreach iterm [[[lindex $scan_enable_loads 0] getInst] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set scan_enable [$iterm getNet]
+  }
+}
+if {$scan_enable eq "" || $scan_enable eq "NULL"} {
+  utl::error FLW 91 "scan_en's port buffer drives no net"
+}
 
 proc center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
