@@ -63,3 +63,4 @@ hold_1_t7,strip,eco,88.6,0,5.8,,,,14516,t1 with the u_pe3 step and receiver taps
 hold_1_trim,strip,eco,49.2,,-8.5,,67,,,routed-tap trim on closing run 3's route.odb: taps within 5.5 ps at SS; the ECO repair then needs 1770 hold buffers against 1152; not taken
 hold_1_t7clean,strip,eco,88.6,0,5.8,,,,14516,t7 routed again from its cts.odb with the scripts of 6e20af5: route.odb and eco.odb byte-equal to t7's, 367 ECO hold buffers
 flat_derate_1,strip_eco1,flat,25.7,0,1.7,,,,,flat timing with the SRAM macros derated 10% from the PE's constraints on release 1.2's databases rebuilt at c3ec1d0 (PE SIGNOFF PASS; strip_eco1 timing group equal to closing run 3); every figure and shift crossing as before; worst path from a macro 10.9 ps less (hold at FF +182.8; setup at SS +340.3); flat_summary PASS
+strip_merged_1,strip,signoff,63.6,0,2.8,0,0,2566.6,17303,strip from the merged sources by make signoff with scan_en after its port buffer at the stitch and the hold step after the ECO (122 buffers at 112 endpoints under 10 ps at FF); sign-off slacks; SIGNOFF PASS on pe and strip

@@ -19,19 +19,19 @@ strip,bench_issue_rate,1
 strip,bench_mbist_cycles,2770
 strip,bench_window_end_ns,23735
 strip,bench_window_start_ns,22975
-strip,cell_area_um2,2608.22
+strip,cell_area_um2,2566.6
 strip,core_area_um2,99716.2
 strip,die_area_um2,100631
-strip,excepted_endpoints,944
+strip,excepted_endpoints,1196
 strip,exceptions,24
-strip,hold_slack_ns,0.003455
+strip,hold_slack_ns,0.002807
 strip,max_delays_ns,33.75
 strip,period_ns,1.25
-strip,power_mw,158.173
-strip,setup_slack_ns,0.029906
-strip,synth_cells,11203
+strip,power_mw,158.105
+strip,setup_slack_ns,0.063607
+strip,synth_cells,11207
 strip,timed_endpoints,49247
-strip,wire_length_um,228584
+strip,wire_length_um,229332
 strip_eco1,bench_issue_rate,1
 strip_eco1,bench_mbist_cycles,2770
 strip_eco1,bench_window_end_ns,23735

@@ -40,6 +40,11 @@ Known weaknesses, each written up in the run named:
   stream input `mem_rx1_data[12]` into `u_west/u_rx1`, which flat timing
   reads at +1.7 ps. Across a PE boundary flat timing reads +3.7 ps
   (runs/signoff_3.rst, runs/flat_derate_1.rst).
+- On the strip from the merged sources, hold at FF is +2.8 ps, from
+  `u_north4/wdata_q[12]` to `u_north5/wdata_q[12]`, which flat timing reads
+  at +2.6 ps. The hold step buffers its endpoints to 10 ps, but its
+  incremental route rewrote the wires of 22 clock nets that it was to keep,
+  the clk trunk taps among them (runs/strip_merged_1.rst).
 - The top has 17,974 placed cells against an estimate of 15,000, and 4,043
   of them are hold buffers: 2,883 from the clock tree stage, 4 from route,
   1,152 from the post-route ECO and 4 from ECO 1. Most mend paths from PE
@@ -113,7 +118,9 @@ links between strips, scan, MBIST and power) are in doc/integration.rst.
 ## Since release 1.2
 
 The work after release 1.2 prepares release 1.3, a re-spin of the strip
-that recovers the top's area. Nothing of it is laid out or signed off yet.
+that recovers the top's area. The re-spin's clock and route settings are not
+laid out or signed off yet; the strip from the merged sources with the
+default settings is (row below).
 
 | Item | State | Commit, run |
 |---|---|---|
@@ -122,6 +129,7 @@ that recovers the top's area. Nothing of it is laid out or signed off yet.
 | Cause of the top's hold buffers (design review H3, H4) | measured; H3 and H4 stay open until release 1.3's closing run | runs/strip_hold_1.rst, on closing run 3's databases with the scripts of 303a413 to d967a18 |
 | Flat timing and shift crossings derate the SRAM macros by 10%, as the PE's sign-off does (scripts/flat_timing.tcl takes the PE's library-cell derates from its constraints) | done; on rebuilt release 1.2 databases every figure is unchanged, and the worst path from a macro loses 10.9 ps | runs/flat_derate_1.rst |
 | Re-spin plan | trial run t7 reaches 650 hold buffers and 14,516 placed top cells through the post-route ECO on the flow's own reports; flat timing, power and sign-off not yet measured | runs/strip_hold_1.rst, Plan for release 1.3 |
+| The strip from the merged sources, laid out by `make signoff`: the TAP's scan muxes take scan_en after its port buffer, and a hold step after the ECO buffers the endpoints under 10 ps at FF | done; SIGNOFF PASS on pe and strip (strip setup +63.6 ps at SS, hold +2.8 ps at FF, +10.2 ps at TT, 17,303 placed cells), recorded in runs/signoff.csv; own checks pass; flat hold at FF +2.6 ps, +6.0 ps across a PE boundary; built in the working tree, not yet from a fresh clone | c93be92, runs/strip_merged_1.rst |
 
 The clock tree and route settings of the trials are in flow/strip/cts.tcl,
 flow/strip/clock_route.tcl and flow/strip/tap_trim.tcl. With them unset the
@@ -146,8 +154,9 @@ CI. It runs at release 1.2's commit c3ec1d0, where the Makefile includes it
 the others.
 
 At HEAD `make signoff` therefore lays out the strip from the merged RTL as a
-new layout, which no run has done yet. The signed-off figures above stay
-those of release 1.2.
+new layout. Its first build (runs/strip_merged_1.rst) gives SIGNOFF PASS on
+pe and strip; it is not a release, and the figures above stay those of
+release 1.2.
 
 ## Releases
 
@@ -233,6 +242,7 @@ It ends with a line `N passed, N failed`.
 | `make strip` | the strip through placement in build/strip/ |
 | `make pe-finish pe-final-views` | the routed PE, its GDS and hand-off views |
 | `make strip-eco` | the routed strip after the ECO stage (clock-pin slew, slew and hold on extracted parasitics) |
+| `make strip-hold` | the routed strip after the hold step (hold buffers in front of the endpoints under 10 ps at FF on the parasitics of the ECO's route, and an incremental route of the nets they touch) |
 | `make strip-gds` | the routed strip and its GDS |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on pe and strip, with our own checks, flat timing and the shift crossings |
 | `make views` | the hand-off views of both levels in build/handoff/ (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC for each mode, chain maps), with a manifest; `HANDOFF_RUN` names the run |
