@@ -80,8 +80,8 @@ Sign-off
 The first strip run (16:41) gave SIGNOFF FAIL on two checks:
 
 * ``levels``: no PE run had judged the PE's GDS. A PE sign-off that had
-  emptied build/signoff/pe had been stopped by hand. The PE was signed off
-  again (17:02, SIGNOFF PASS) and the item passes.
+  emptied build/signoff/pe was stopped before its verdict. The PE was signed
+  off again (17:02, SIGNOFF PASS) and the item passes.
 * ``record``: 16 of 19. ``power_mw`` read 7.93 mW, the top alone, since
   without the PE's run the PE instances had no power; with it, 158.10 mW.
   ``excepted_endpoints`` read 1,196 against the 944 recorded for the
