@@ -151,7 +151,9 @@ comparison and layout steps, and signoff/strip_eco1.toml) applies to release
 1.1's sources, so on the merged ones it stays in the tree outside make and
 CI. It runs at release 1.2's commit c3ec1d0, where the Makefile includes it
 (see Releases). The locked limits signoff/strip_eco1.limits.toml stay beside
-the others.
+the others. One file of it serves make: the strip's hold step
+(flow/strip/hold.tcl) takes its incremental route from
+eco/eco1/stage_route.tcl.
 
 At HEAD `make signoff` therefore lays out the strip from the merged RTL as a
 new layout. Its first build (runs/strip_merged_1.rst) gives SIGNOFF PASS on
